@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later by a second reading of the same two documents. Each row gives the failing case that was shown, its severity, the fix that the design carries (or the reason for none) and the test or run that covers it. The status column says whether that test or run has been run on the design as it stands.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Tables were rebuilt only on a mode change, so a forced mode on an ISI channel ran on the reset table for ever, and a zero reset table tied every candidate.
+     - high
+     - The estimator rewrites the inactive bank and flips at every window end. A core reset loads both banks with the slicer table of ``SLICER.H0``.
+     - bench run with a forced mode on an ISI channel, decisions against the model after adaptation; core reset during a table rewrite
+     - open
+   * - DR-2
+     - A reduced-mode ACS with two compare levels in series needs about 1,480 ps at SS against 1,176 ps.
+     - high
+     - Every mode selects in one comparator level. Reduced mode forms all 28 pairwise compares of its eight candidates at once and derives winners and kept states by logic.
+     - synthesis and placement of the ACS alone at SS in each mode; placed tile timing within 5% of the period
+     - open
+   * - DR-3
+     - The ``clk``-side configuration followed neither reset alone, and writes during a core reset were never acknowledged.
+     - high
+     - The ``clk``-side copy and the ``clk`` half of each handshake are reset by ``presetn`` synchronised into ``clk``. A core reset keeps the configuration.
+     - bench runs of each reset alone in mid-traffic, APB reset during a write, writes during a core reset, and an access in the first cycle after each reset
+     - open
+   * - DR-4
+     - With overlapping blocks at 4 engines, a new block's beat overwrote unread positions of the running block.
+     - high
+     - With the framing of R2-1 an engine's next block arrives at least 78 beats after its current one was complete, so no write can meet an unread position at 4 to 6 engines. An assertion in every engine checks every buffer write.
+     - the engine's buffer assertion in every bench run
+     - open
+   * - DR-5
+     - Correlation sums read samples from buffer positions already refilled by the next block.
+     - medium
+     - A delay line carries each sample to the sums.
+     - full-rate bench run, TAPS and TAIL_ENERGY against the model
+     - open
+   * - DR-6
+     - Block 0 warmed up on flip-flops that were never written.
+     - medium
+     - With the framing of R2-1 every block, block 0 included, carries its own eight warm-up samples, so no position is read before it is written.
+     - four-state simulation after reset; first block after each reset against the model; gate-level runs from random starts
+     - open
+   * - DR-7
+     - Clock gates were closed during the synchronous reset, so gated registers never saw their reset.
+     - medium
+     - Every functional clock gate is open while its reset is asserted.
+     - four-state simulation after reset; gate-level runs from random starts and from all ones
+     - open
+   * - DR-8
+     - Sizing ``ENGINES`` by cell count could pick 4 engines, which overran at full rate with overlapping blocks.
+     - high
+     - The sizing rule stays. With the framing of R2-1, 4 engines also take the full input rate without overrun, so the rule can pick any size from 4 to 6.
+     - first synthesis count and the ``ENGINES`` choice in the run records; workload run
+     - open
+   * - DR-9
+     - Tile scan wires along the spine filled about 93% of its tracks.
+     - medium
+     - Each tile's scan pins stand over its own column, so tile chains cross the spine north to south.
+     - the top's global-route congestion map
+     - open
+   * - DR-10
+     - The tile's M6 between the top's M7 straps was counted at neither level.
+     - medium
+     - The M7 straps are on a fixed pitch aligned to the tile grid, and the tile's own drop run is fed at those crossing points.
+     - sign-off drop analysis at both levels with those sources
+     - open
+   * - DR-11
+     - A tile sized to 52% at scan insertion ends near 56% after routing.
+     - medium
+     - The core is sized so that the final cell area is 52%, about 48% after scan insertion.
+     - the project's utilisation check on the placed and routed tile
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R2-1
+     - A copy receives only its own blocks, so with blocks that overlap inside its own stream, block ``k`` warmed up on the end of the copy's previous block (lane symbols 56 to 63 before symbol 192) and ended on the start of its next one. Every block boundary was degraded, yet a bench that fed one continuous lane passed.
+     - high
+     - The input carries 80 samples for each block, with its true lane neighbours, at 26 samples a cycle. Blocks are framed at a stride of 80 samples, two blocks in five beats.
+     - bench run of one lane split over three copies, decisions against the lane's symbols
+     - open
+   * - R2-2
+     - A muted window (zero samples with ``smp_valid`` high) estimated ``h0 = 0`` and wrote all-zero tables, after which decisions never recovered.
+     - high
+     - When a window's ``h0`` is below ``SLICER.H0_MIN``, its estimates are discarded and the slicer table is written instead, and ``STATUS.FALLBACK`` is set.
+     - bench run with a muted window followed by normal traffic
+     - open
+   * - R2-3
+     - A reset synchroniser asserts asynchronously, so logic that uses its output as a synchronous reset could see the assertion inside its setup window, and running neighbours could read a mix of old and cleared state.
+     - medium
+     - Each reset synchroniser is followed by two more flip-flops of the destination clock, and only their output serves as reset and clock-gate override, so both edges are synchronous and timed.
+     - the reset crossing in sign-off's crossing check; bench runs of each reset alone in mid-traffic
+     - open

@@ -1,0 +1,59 @@
+Ophiolite-MLSE specification
+============================
+
+Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state reduction for an 800G optical DSP, in ASAP7 at 850 MHz. The chip carries 24 copies, three for each 106.25 Gb/s lane, and each copy decides every third 64-symbol block of its lane. One copy is the block ``mlse_top``: eight hardened tiles (``mlse_tile``) of four sequence engines each, and the top's own dispatch, reassembly, tail estimator and registers. All storage is flip-flops. The ports, registers and timing rules are given in the interface specification, and the arithmetic in the chapter on the detection algorithm.
+
+Rates and sizes
+---------------
+
+A lane carries 53.125 GBd, so one copy decides 17.71 GBd, which is 20.83 symbols in each cycle of the 1.176 ns core clock. Each block of 64 decided symbols arrives with its eight warm-up and eight tail samples, so the copy needs 26.04 input samples a cycle, within the 32 of the sample port.
+
+An engine decides 64 symbols in 80 cycles, 0.8 a cycle. ``8 * ENGINES`` engines decide ``6.4 * ENGINES`` symbols a cycle, and at least 4 engines are needed for 20.83. ``ENGINES`` may be 4 to 6, and the first synthesis set it to 4 (see the sizing record under runs). At the full input rate of 32 samples a cycle a block arrives every 2.5 cycles, so the copy decides at most 25.6 symbols a cycle, and at 4 engines every engine is busy in every cycle.
+
+========================================  ============  ============================================
+Quantity                                  Value         Reason
+========================================  ============  ============================================
+samples and decisions a beat              32            port width
+block                                     80 symbols    8 warm-up, 64 decided, 8 tail
+engines                                   32            8 tiles of ``ENGINES`` = 4
+decided symbols a cycle, full input rate  25.6          64 every 2.5 cycles, input-limited
+decided symbols a cycle needed            20.83         17.71 GBd at 850 MHz
+path metric                               8 bits        spread at most 126, compared modulo 256
+branch metric                             6 bits        ``min(|d|, 63)``
+survivor                                  72 x 2 bits   positions 8 to 79
+transmit-bus latency                      6 cycles      entry, four tiles, exit
+========================================  ============  ============================================
+
+Data flow
+---------
+
+The framer registers the sample port, numbers the valid beats from 0 after every core reset and derives the beat phase (beat number modulo 5). The dispatcher assigns block ``k`` to engine ``k mod 32`` in an order that places consecutive blocks in consecutive tiles, and sends every beat down the spine with its phase, the one-hot engine selects of each tile, and the table bank and mode of a block that starts in that beat. Every tile registers the stream and writes each beat into the block buffers of the engines that the selects name.
+
+An engine starts in the cycle after its block's last beat has been written and runs one symbol a cycle for 80 cycles. A sample is read from the buffer in the first stage, its 64 branch metrics are formed in the second, and the add-compare-select updates path metrics, state tags and survivors in the third. The best survivor's decisions and the block's correlation sums leave the engine one cycle after the last step, and the tile presents them on its result port for one cycle. The survivors stay intact through the next block's warm-up, which does not record.
+
+Tiles drive their result port to zero when they have no result. The spine merges the eight result ports with pipelined OR gates, and the dispatch and result paths have the same number of register stages for every tile, so results arrive at the centre in block order, one at a time. The reassembly unit sends each result out as two decision beats on consecutive cycles. Results arrive at least 2.5 cycles apart on average and at least two cycles apart in every case, because two blocks cannot complete in fewer than two beats.
+
+The tail estimator adds up the correlation sums of a window of blocks, forms the tap estimates and the tail energy, picks the next mode with hysteresis, writes the next tables into the inactive bank of every tile over the ``cfg_`` ports, and then has the dispatcher flip bank and mode for the next block that starts. Every symbol of a block, warm-up included, uses the bank and mode that came with the block, so a switch lands on one block boundary in all tiles together.
+
+Engine
+------
+
+The add-compare-select is a recursion and cannot be pipelined, so the per-survivor selection of a branch metric (a 16-way choice by state tag and second-previous symbol), the add, the compare and the select must close within one cycle. Every mode uses a single comparator level. Full mode compares the four candidates of each state in six pairs. Reduced mode forms its eight candidates and all 28 pairwise compares at once and derives the per-state winners and the best two states from the compare results by logic. Two compare levels in series would need about 300 ps more than the period at SS, so reduced mode is the first path to time.
+
+Survivors are kept by register exchange, 72 two-bit symbols in each of four slots. Each slot's registers are clock-gated: slots 2 and 3 in reduced mode, slots 1 to 3 in DFE-aided mode, all slots between blocks, and all slots during warm-up, when no symbol is recorded. The block buffer and the delay line that carries samples to the correlation sums are clock-gated with the engine. Every gate is open while the reset is asserted, so gated registers receive it.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` is the only clock of the tiles. The APB registers run on ``pclk``, which is asynchronous to ``clk``. Configuration crosses to ``clk`` through a request and acknowledge handshake with two-stage synchronisers, and status crosses back the same way. No path between the two clocks is timed as synchronous. Each crossing is bounded by a maximum delay of one ``clk`` period.
+
+``rst_n`` and ``presetn`` are asserted asynchronously. Each passes through a synchroniser with asynchronous assertion and synchronous release, and then through two more flip-flops of the destination clock, so that both edges of every internal reset are synchronous and timed. Core flip-flops use the internal reset synchronously, since ASAP7's scan flip-flops have no asynchronous reset. Datapath registers (buffers, survivors, delay lines, the transmit bus) have no reset. The ``clk``-side configuration copy and the ``clk`` half of every handshake are reset by ``presetn`` synchronised into ``clk``, so a core reset keeps the configuration and an APB reset alone returns both copies to their defaults together.
+
+Scan is full and mux-based. Scan shift runs at 100 MHz on ``clk``. ``test_mode`` switches the APB logic onto ``clk`` through a clock multiplexer and holds the reset synchronisers released. Chains hold at most 300 flip-flops and never cross a level: each tile has 40 chains on its own ports and the top 16 more. The synchronisers' first stages are not on a chain.
+
+Power
+-----
+
+The supply enters only from a 50 um bump array over the block, VDD and VSS alternating. The drop limit is 3% of the supply at 1.25 times the peak workload's power. Static drop is linear in current, so at the workload's own power the two levels share 3% / 1.25 = 2.4%: the tile is given 0.6% and the top 1.8%. The tile's own analysis is fed where the top's M7 straps cross its M6 supply pins, and the top's analysis at the bumps, so that every segment of the grid is counted at one level. The floorplan chapter derives the grid.
+
+The peak workload is full mode in every engine on random samples at the full input rate, with every transmit-bus bit toggling each cycle. It is the testbench's workload run, and each tile's power comes from that run.
