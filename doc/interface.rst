@@ -74,8 +74,8 @@ Fixed latencies
 =========  ======  ==============================================================================
 Name       Cycles  From and to
 =========  ======  ==============================================================================
-L_DEC      93      last beat of block ``k`` at ``smp_data`` to the first decision beat of block ``k``
-D_UPD      125     last beat of a window's last block to the earliest first beat of a block that uses its tables
+L_DEC      95      last beat of block ``k`` at ``smp_data`` to the first decision beat of block ``k``
+D_UPD      128     last beat of a window's last block to the earliest first beat of a block that uses its tables
 R_CORE     4       rising edges of ``clk`` after ``rst_n`` rises at which ``smp_valid`` is still ignored
 L_TXB      6       ``txb_in`` to ``txb_out``
 =========  ======  ==============================================================================
@@ -104,7 +104,7 @@ Offset    Register       Access  Fields (reset value)
 0x030     WINDOWS        RO      15:0 windows completed since the core reset, wrapping (0)
 ========  =============  ======  ===========================================================================
 
-Unlisted bits read 0 and ignore writes. WINDOW_LOG2 values below 7 act as 7 and values above 12 as 12, but the register reads back as written. Mode code 3 acts as full. MODE_TH, TAIL_TH and SLICER values are in the units of the estimator (quarter LSB for taps, LSB squared for energies). STATUS.MODE and STATUS.BANK give the mode and bank of the most recent flip.
+Unlisted bits read 0 and ignore writes. WINDOW_LOG2 values below 7 act as 7 and values above 12 as 12, but the register reads back as written. A WINDOW_LOG2 lowered below the count of the window in progress ends that window with the next result. Mode code 3 acts as full. MODE_TH, TAIL_TH and SLICER values are in the units of the estimator: quarter LSB for taps, with H0 and H0_MIN signed and TH_RED, TH_FULL and HYST unsigned, and LSB squared for energies. STATUS.MODE and STATUS.BANK give the mode and bank of the most recent flip, and after a core reset the reset mode and bank 0.
 
 Where requests meet
 -------------------
@@ -118,7 +118,7 @@ Resets
 ------
 
 Core reset (``rst_n`` alone)
-  The framer, dispatcher, engines, reassembly and estimator are cleared. Blocks in flight are lost and their decisions are not output. Beat numbering restarts at 0 with the first beat taken after the reset, which is the first beat at the ``(R_CORE + 1)``-th rising edge after ``rst_n`` rises or later. STATUS, TAPS, TAIL_ENERGY and WINDOWS return to 0, the tables to the slicer table and the mode as stated above. The configuration registers keep their values on both sides, and APB accesses complete normally during and after a core reset. The transmit bus is not affected.
+  The framer, dispatcher, engines, reassembly and estimator are cleared. Blocks in flight are lost and their decisions are not output, including a block whose result is due in the cycle in which the reset reaches its tile. Beat numbering restarts at 0 with the first beat taken after the reset, which is the first beat at the ``(R_CORE + 1)``-th rising edge after ``rst_n`` rises or later. STATUS.FALLBACK, TAPS, TAIL_ENERGY and WINDOWS return to 0, the tables to the slicer table and the mode as stated above. The configuration registers keep their values on both sides, and APB accesses complete normally during and after a core reset. The transmit bus is not affected.
 
 APB reset (``presetn`` alone)
   All configuration registers return to their reset values on both sides together, and a transfer in flight is cancelled. The next window end uses the reset values. The core keeps running and no block is lost. ``apb_ready`` is low while the ``clk`` half of the register crossing is still in reset, so the first access after ``presetn`` rises waits until both halves are out of reset.

@@ -29,7 +29,7 @@ Data flow
 
 The framer registers the sample port, numbers the valid beats from 0 after every core reset and derives the beat phase (beat number modulo 5). The dispatcher assigns block ``k`` to engine ``k mod 32`` in an order that places consecutive blocks in consecutive tiles, and sends every beat down the spine with its phase, the one-hot engine selects of each tile, and the table bank and mode of a block that starts in that beat. Every tile registers the stream and writes each beat into the block buffers of the engines that the selects name.
 
-An engine starts in the cycle after its block's last beat has been written and runs one symbol a cycle for 80 cycles. A sample is read from the buffer in the first stage, its 64 branch metrics are formed in the second, and the add-compare-select updates path metrics, state tags and survivors in the third. The best survivor's decisions and the block's correlation sums leave the engine one cycle after the last step, and the tile presents them on its result port for one cycle. The survivors stay intact through the next block's warm-up, which does not record.
+An engine starts in the cycle after its block's last beat has been written and runs one symbol a cycle for 80 cycles. A sample is read from the buffer in the first stage, and the 16 survivor-independent differences ``y - E[s][a]`` are formed in the second. The add-compare-select then updates path metrics, state tags and survivors, and in the same cycle picks the next step's branch metrics for each slot by its new state tag and second-previous symbol. The best survivor's decisions and the block's correlation sums leave the engine three cycles after the last step, and the tile presents them on its result port one cycle later, for one cycle. The survivors stay intact through the next block's warm-up, which does not record.
 
 Tiles drive their result port to zero when they have no result. The spine merges the eight result ports with pipelined OR gates, and the dispatch and result paths have the same number of register stages for every tile, so results arrive at the centre in block order, one at a time. The reassembly unit sends each result out as two decision beats on consecutive cycles. Results arrive at least 2.5 cycles apart on average and at least two cycles apart in every case, because two blocks cannot complete in fewer than two beats.
 
@@ -38,9 +38,9 @@ The tail estimator adds up the correlation sums of a window of blocks, forms the
 Engine
 ------
 
-The add-compare-select is a recursion and cannot be pipelined, so the per-survivor selection of a branch metric (a 16-way choice by state tag and second-previous symbol), the add, the compare and the select must close within one cycle. Every mode uses a single comparator level. Full mode compares the four candidates of each state in six pairs. Reduced mode forms its eight candidates and all 28 pairwise compares at once and derives the per-state winners and the best two states from the compare results by logic. Two compare levels in series would need about 300 ps more than the period at SS, so reduced mode is the first path to time.
+The add-compare-select is a recursion and cannot be pipelined, so the add, the compare, the select and the per-survivor selection of the next branch metrics (the difference ``y - E[t][a]`` chosen by the new state tag, less ``T[c]`` chosen by the new second-previous symbol, saturated to 63) must close within one cycle. Forming the 64 branch metrics of every sample ahead of the loop would take the selection out of it, but it cost about 2,300 more cells an engine (run record ``acs_unit``). Every mode uses a single comparator level. Full mode compares the four candidates of each state in six pairs. Reduced mode forms its eight candidates and all 28 pairwise compares at once and derives the per-state winners and the best two states from the compare results by logic. Two compare levels in series would need about 300 ps more than the period at SS, so reduced mode is the first path to time.
 
-Survivors are kept by register exchange, 72 two-bit symbols in each of four slots. Each slot's registers are clock-gated: slots 2 and 3 in reduced mode, slots 1 to 3 in DFE-aided mode, all slots between blocks, and all slots during warm-up, when no symbol is recorded. The block buffer and the delay line that carries samples to the correlation sums are clock-gated with the engine. Every gate is open while the reset is asserted, so gated registers receive it.
+Survivors are kept by register exchange, 72 two-bit symbols in each of four slots. Each slot's survivor registers are clock-gated: slots 2 and 3 in reduced mode, slots 1 to 3 in DFE-aided mode, all slots between blocks, and all slots during warm-up, when no symbol is recorded. The block buffer and the delay line that carries samples to the correlation sums are clock-gated with the engine. Every gate is open while the reset is asserted, so gated registers receive it.
 
 Clocks, resets and test
 -----------------------

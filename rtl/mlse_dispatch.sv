@@ -86,15 +86,11 @@ module mlse_dispatch
       active_bank  <= 1'b0;
       active_mode  <= start_mode;
       flip_pending <= 1'b0;
-      status_bank  <= 1'b0;
-      status_mode  <= 2'd0;
     end else begin
       if (flip_now) begin
         active_bank  <= pending_bank;
         active_mode  <= pending_mode;
         flip_pending <= 1'b0;
-        status_bank  <= pending_bank;
-        status_mode  <= pending_mode;
       end
       if (flip_request) begin
         flip_pending <= 1'b1;
@@ -108,6 +104,10 @@ module mlse_dispatch
       pending_mode <= flip_mode;
     end
   end
+
+  // status
+  assign status_bank = active_bank;
+  assign status_mode = active_mode;
 
   // output register
   always_ff @(posedge clk) begin

@@ -38,9 +38,10 @@ module mlse_tail_estimator
   localparam logic [5:0] STEP_DECIDE = 6'd7;
   localparam logic [5:0] STEP_LAST_ENTRY = STEP_DECIDE + 6'(TABLE_ENTRIES) + 6'd1;
 
-  // the flip waits until the last entry has passed the spine and tile input
-  // stages into the tables, before any block can take the new bank
-  localparam logic [5:0] STEP_FLIP = STEP_LAST_ENTRY + 6'd3;
+  // the flip waits until the last entry has passed both spine stages and the
+  // tile input stage into the tables, so the tables are complete a cycle before
+  // the first beat of a block that takes the new bank reaches the sample port
+  localparam logic [5:0] STEP_FLIP = STEP_LAST_ENTRY + 6'd4;
 
   function automatic logic [1:0] normal_mode(input logic [1:0] mode);
     return (mode == 2'd3) ? MODE_FULL : mode;

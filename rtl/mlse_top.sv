@@ -28,10 +28,34 @@ module mlse_top
   output logic [335:0] scan_out
 );
 
+  // spine buses
+  typedef struct packed {
+    logic [BEAT_BITS-1:0]  data;
+    logic [PHASE_BITS-1:0] phase;
+    logic                  bank;
+    logic [1:0]            mode;
+  } spine_beat_t;
+
+  typedef struct packed {
+    logic [ENGINES-1:0] main;
+    logic [ENGINES-1:0] other;
+  } spine_select_t;
+
+  typedef struct packed {
+    logic                       bank;
+    logic [TABLE_ADDR_BITS-1:0] addr;
+    logic [TABLE_BITS-1:0]      data;
+    logic [TAP_BITS-1:0]        h0;
+  } spine_table_t;
+
+  typedef struct packed {
+    logic [DECISION_BITS-1:0] dec;
+    logic [LAGS*SUM_BITS-1:0] sum;
+    logic [ENERGY_BITS-1:0]   energy;
+  } spine_result_t;
+
   // core reset
   logic core_rst_n;
-  logic west_rst_n;
-  logic east_rst_n;
 
   mlse_reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -39,11 +63,6 @@ module mlse_top
     .test_mode   (test_mode),
     .rst_n       (core_rst_n)
   );
-
-  always_ff @(posedge clk) begin
-    west_rst_n <= core_rst_n;
-    east_rst_n <= core_rst_n;
-  end
 
   // apb registers
   logic [1:0]  force_mode;
@@ -142,16 +161,14 @@ module mlse_top
   );
 
   // merged results
-  logic         result_valid;
-  logic [127:0] result_dec;
-  logic [63:0]  result_sum;
-  logic [17:0]  result_energy;
+  logic          spine_center_res_valid;
+  spine_result_t spine_center_res;
 
   mlse_reassembly u_reassembly (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .result_valid   (result_valid),
-    .result_dec     (result_dec),
+    .result_valid   (spine_center_res_valid),
+    .result_dec     (spine_center_res.dec),
     .dec_data       (dec_data),
     .dec_valid      (dec_valid)
   );
@@ -165,9 +182,9 @@ module mlse_top
   mlse_tail_estimator u_tail_estimator (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .result_valid   (result_valid),
-    .result_sum     (result_sum),
-    .result_energy  (result_energy),
+    .result_valid   (spine_center_res_valid),
+    .result_sum     (spine_center_res.sum),
+    .result_energy  (spine_center_res.energy),
     .window_log2    (window_log2),
     .force_en       (force_en),
     .force_mode     (force_mode),
@@ -192,117 +209,209 @@ module mlse_top
     .fallback       (status_fallback)
   );
 
-  // spine toward the tiles
-  // all tiles sit one stage from the dispatcher and one from the merge, which
-  // keeps their results in dispatch order
-  logic                          west_dsp_valid;
-  logic [BEAT_BITS-1:0]          west_dsp_data;
-  logic [PHASE_BITS-1:0]         west_dsp_phase;
-  logic                          west_dsp_bank;
-  logic [1:0]                    west_dsp_mode;
-  logic                          east_dsp_valid;
-  logic [BEAT_BITS-1:0]          east_dsp_data;
-  logic [PHASE_BITS-1:0]         east_dsp_phase;
-  logic                          east_dsp_bank;
-  logic [1:0]                    east_dsp_mode;
-  logic [TILES-1:0][ENGINES-1:0] tile_dsp_main;
-  logic [TILES-1:0][ENGINES-1:0] tile_dsp_other;
-  logic                          west_cfg_valid;
-  logic                          west_cfg_bank;
-  logic [4:0]                    west_cfg_addr;
-  logic [7:0]                    west_cfg_data;
-  logic [7:0]                    west_cfg_h0;
-  logic                          east_cfg_valid;
-  logic                          east_cfg_bank;
-  logic [4:0]                    east_cfg_addr;
-  logic [7:0]                    east_cfg_data;
-  logic [7:0]                    east_cfg_h0;
+  // spine tree
+  // registers are named by place: spine_colN_* at column N, which serves u_tileN
+  // and u_tile(N+4), spine_col01_* and spine_col23_* between those two columns,
+  // and spine_center_* at the center. every tile is two stages from the
+  // dispatcher and three from the reassembly, so results reach the center in
+  // block order and never meet
+  spine_beat_t   dispatch_beat;
+  spine_table_t  table_entry;
+
+  assign dispatch_beat = '{data: dsp_data, phase: dsp_phase, bank: dsp_bank, mode: dsp_mode};
+  assign table_entry = '{bank: cfg_bank, addr: cfg_addr, data: cfg_data, h0: slicer_h0};
+
+  // center to halves
+  logic          spine_col01_dsp_valid;
+  spine_beat_t   spine_col01_dsp;
+  spine_select_t spine_col01_tile0_select;
+  spine_select_t spine_col01_tile4_select;
+  spine_select_t spine_col01_tile1_select;
+  spine_select_t spine_col01_tile5_select;
+  logic          spine_col01_cfg_valid;
+  spine_table_t  spine_col01_cfg;
+  logic          spine_col23_dsp_valid;
+  spine_beat_t   spine_col23_dsp;
+  spine_select_t spine_col23_tile2_select;
+  spine_select_t spine_col23_tile6_select;
+  spine_select_t spine_col23_tile3_select;
+  spine_select_t spine_col23_tile7_select;
+  logic          spine_col23_cfg_valid;
+  spine_table_t  spine_col23_cfg;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      west_dsp_valid <= 1'b0;
-      east_dsp_valid <= 1'b0;
-      west_cfg_valid <= 1'b0;
-      east_cfg_valid <= 1'b0;
+      spine_col01_dsp_valid <= 1'b0;
+      spine_col01_cfg_valid <= 1'b0;
+      spine_col23_dsp_valid <= 1'b0;
+      spine_col23_cfg_valid <= 1'b0;
     end else begin
-      west_dsp_valid <= dsp_valid;
-      east_dsp_valid <= dsp_valid;
-      west_cfg_valid <= cfg_valid;
-      east_cfg_valid <= cfg_valid;
+      spine_col01_dsp_valid <= dsp_valid;
+      spine_col01_cfg_valid <= cfg_valid;
+      spine_col23_dsp_valid <= dsp_valid;
+      spine_col23_cfg_valid <= cfg_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    west_dsp_data  <= dsp_data;
-    west_dsp_phase <= dsp_phase;
-    west_dsp_bank  <= dsp_bank;
-    west_dsp_mode  <= dsp_mode;
-    east_dsp_data  <= dsp_data;
-    east_dsp_phase <= dsp_phase;
-    east_dsp_bank  <= dsp_bank;
-    east_dsp_mode  <= dsp_mode;
-    tile_dsp_main  <= dsp_main;
-    tile_dsp_other <= dsp_other;
-    west_cfg_bank  <= cfg_bank;
-    west_cfg_addr  <= cfg_addr;
-    west_cfg_data  <= cfg_data;
-    west_cfg_h0    <= slicer_h0;
-    east_cfg_bank  <= cfg_bank;
-    east_cfg_addr  <= cfg_addr;
-    east_cfg_data  <= cfg_data;
-    east_cfg_h0    <= slicer_h0;
+    spine_col01_dsp          <= dispatch_beat;
+    spine_col01_tile0_select <= '{main: dsp_main[0], other: dsp_other[0]};
+    spine_col01_tile4_select <= '{main: dsp_main[4], other: dsp_other[4]};
+    spine_col01_tile1_select <= '{main: dsp_main[1], other: dsp_other[1]};
+    spine_col01_tile5_select <= '{main: dsp_main[5], other: dsp_other[5]};
+    spine_col01_cfg          <= table_entry;
+    spine_col23_dsp          <= dispatch_beat;
+    spine_col23_tile2_select <= '{main: dsp_main[2], other: dsp_other[2]};
+    spine_col23_tile6_select <= '{main: dsp_main[6], other: dsp_other[6]};
+    spine_col23_tile3_select <= '{main: dsp_main[3], other: dsp_other[3]};
+    spine_col23_tile7_select <= '{main: dsp_main[7], other: dsp_other[7]};
+    spine_col23_cfg          <= table_entry;
   end
 
-  // spine toward the center
-  logic         tile_res_valid [TILES];
-  logic [127:0] tile_res_dec [TILES];
-  logic [63:0]  tile_res_sum [TILES];
-  logic [17:0]  tile_res_energy [TILES];
-  logic         west_res_valid;
-  logic [127:0] west_res_dec;
-  logic [63:0]  west_res_sum;
-  logic [17:0]  west_res_energy;
-  logic         east_res_valid;
-  logic [127:0] east_res_dec;
-  logic [63:0]  east_res_sum;
-  logic [17:0]  east_res_energy;
+  // tile reset, one stage at each column
+  logic spine_col0_rst_n;
+  logic spine_col1_rst_n;
+  logic spine_col2_rst_n;
+  logic spine_col3_rst_n;
 
-  // the side stages take the tiles' reset, a cycle behind the core reset, to
-  // drop results that a tile still sends before its own reset lands
   always_ff @(posedge clk) begin
-    if (!west_rst_n) begin
-      west_res_valid <= 1'b0;
+    spine_col0_rst_n <= core_rst_n;
+    spine_col1_rst_n <= core_rst_n;
+    spine_col2_rst_n <= core_rst_n;
+    spine_col3_rst_n <= core_rst_n;
+  end
+
+  // halves to columns, and the first result merge
+  logic          tile_res_valid [TILES];
+  spine_result_t tile_res [TILES];
+  logic          spine_col0_dsp_valid;
+  spine_beat_t   spine_col0_dsp;
+  spine_select_t spine_col0_tile0_select;
+  spine_select_t spine_col0_tile4_select;
+  logic          spine_col0_cfg_valid;
+  spine_table_t  spine_col0_cfg;
+  logic          spine_col0_res_valid;
+  spine_result_t spine_col0_res;
+  logic          spine_col1_dsp_valid;
+  spine_beat_t   spine_col1_dsp;
+  spine_select_t spine_col1_tile1_select;
+  spine_select_t spine_col1_tile5_select;
+  logic          spine_col1_cfg_valid;
+  spine_table_t  spine_col1_cfg;
+  logic          spine_col1_res_valid;
+  spine_result_t spine_col1_res;
+  logic          spine_col2_dsp_valid;
+  spine_beat_t   spine_col2_dsp;
+  spine_select_t spine_col2_tile2_select;
+  spine_select_t spine_col2_tile6_select;
+  logic          spine_col2_cfg_valid;
+  spine_table_t  spine_col2_cfg;
+  logic          spine_col2_res_valid;
+  spine_result_t spine_col2_res;
+  logic          spine_col3_dsp_valid;
+  spine_beat_t   spine_col3_dsp;
+  spine_select_t spine_col3_tile3_select;
+  spine_select_t spine_col3_tile7_select;
+  logic          spine_col3_cfg_valid;
+  spine_table_t  spine_col3_cfg;
+  logic          spine_col3_res_valid;
+  spine_result_t spine_col3_res;
+
+  // the column stages take the tiles' reset, a cycle behind the core reset, so
+  // that they drop results that a tile still sends before its own reset lands
+  always_ff @(posedge clk) begin
+    if (!spine_col0_rst_n) begin
+      spine_col0_dsp_valid <= 1'b0;
+      spine_col0_cfg_valid <= 1'b0;
+      spine_col0_res_valid <= 1'b0;
     end else begin
-      west_res_valid <= tile_res_valid[0] || tile_res_valid[1] || tile_res_valid[4] || tile_res_valid[5];
+      spine_col0_dsp_valid <= spine_col01_dsp_valid;
+      spine_col0_cfg_valid <= spine_col01_cfg_valid;
+      spine_col0_res_valid <= tile_res_valid[0] || tile_res_valid[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!east_rst_n) begin
-      east_res_valid <= 1'b0;
+    if (!spine_col1_rst_n) begin
+      spine_col1_dsp_valid <= 1'b0;
+      spine_col1_cfg_valid <= 1'b0;
+      spine_col1_res_valid <= 1'b0;
     end else begin
-      east_res_valid <= tile_res_valid[2] || tile_res_valid[3] || tile_res_valid[6] || tile_res_valid[7];
+      spine_col1_dsp_valid <= spine_col01_dsp_valid;
+      spine_col1_cfg_valid <= spine_col01_cfg_valid;
+      spine_col1_res_valid <= tile_res_valid[1] || tile_res_valid[5];
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!spine_col2_rst_n) begin
+      spine_col2_dsp_valid <= 1'b0;
+      spine_col2_cfg_valid <= 1'b0;
+      spine_col2_res_valid <= 1'b0;
+    end else begin
+      spine_col2_dsp_valid <= spine_col23_dsp_valid;
+      spine_col2_cfg_valid <= spine_col23_cfg_valid;
+      spine_col2_res_valid <= tile_res_valid[2] || tile_res_valid[6];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spine_col3_rst_n) begin
+      spine_col3_dsp_valid <= 1'b0;
+      spine_col3_cfg_valid <= 1'b0;
+      spine_col3_res_valid <= 1'b0;
+    end else begin
+      spine_col3_dsp_valid <= spine_col23_dsp_valid;
+      spine_col3_cfg_valid <= spine_col23_cfg_valid;
+      spine_col3_res_valid <= tile_res_valid[3] || tile_res_valid[7];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_col0_dsp          <= spine_col01_dsp;
+    spine_col0_tile0_select <= spine_col01_tile0_select;
+    spine_col0_tile4_select <= spine_col01_tile4_select;
+    spine_col0_cfg          <= spine_col01_cfg;
+    spine_col0_res          <= tile_res[0] | tile_res[4];
+    spine_col1_dsp          <= spine_col01_dsp;
+    spine_col1_tile1_select <= spine_col01_tile1_select;
+    spine_col1_tile5_select <= spine_col01_tile5_select;
+    spine_col1_cfg          <= spine_col01_cfg;
+    spine_col1_res          <= tile_res[1] | tile_res[5];
+    spine_col2_dsp          <= spine_col23_dsp;
+    spine_col2_tile2_select <= spine_col23_tile2_select;
+    spine_col2_tile6_select <= spine_col23_tile6_select;
+    spine_col2_cfg          <= spine_col23_cfg;
+    spine_col2_res          <= tile_res[2] | tile_res[6];
+    spine_col3_dsp          <= spine_col23_dsp;
+    spine_col3_tile3_select <= spine_col23_tile3_select;
+    spine_col3_tile7_select <= spine_col23_tile7_select;
+    spine_col3_cfg          <= spine_col23_cfg;
+    spine_col3_res          <= tile_res[3] | tile_res[7];
+  end
+
+  // result merge at the halves and the center
+  logic          spine_col01_res_valid;
+  spine_result_t spine_col01_res;
+  logic          spine_col23_res_valid;
+  spine_result_t spine_col23_res;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      result_valid <= 1'b0;
+      spine_col01_res_valid  <= 1'b0;
+      spine_col23_res_valid  <= 1'b0;
+      spine_center_res_valid <= 1'b0;
     end else begin
-      result_valid <= west_res_valid || east_res_valid;
+      spine_col01_res_valid  <= spine_col0_res_valid || spine_col1_res_valid;
+      spine_col23_res_valid  <= spine_col2_res_valid || spine_col3_res_valid;
+      spine_center_res_valid <= spine_col01_res_valid || spine_col23_res_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    west_res_dec    <= tile_res_dec[0] | tile_res_dec[1] | tile_res_dec[4] | tile_res_dec[5];
-    west_res_sum    <= tile_res_sum[0] | tile_res_sum[1] | tile_res_sum[4] | tile_res_sum[5];
-    west_res_energy <= tile_res_energy[0] | tile_res_energy[1] | tile_res_energy[4] | tile_res_energy[5];
-    east_res_dec    <= tile_res_dec[2] | tile_res_dec[3] | tile_res_dec[6] | tile_res_dec[7];
-    east_res_sum    <= tile_res_sum[2] | tile_res_sum[3] | tile_res_sum[6] | tile_res_sum[7];
-    east_res_energy <= tile_res_energy[2] | tile_res_energy[3] | tile_res_energy[6] | tile_res_energy[7];
-    result_dec      <= west_res_dec | east_res_dec;
-    result_sum      <= west_res_sum | east_res_sum;
-    result_energy   <= west_res_energy | east_res_energy;
+    spine_col01_res  <= spine_col0_res | spine_col1_res;
+    spine_col23_res  <= spine_col2_res | spine_col3_res;
+    spine_center_res <= spine_col01_res | spine_col23_res;
   end
 
   // transmit bus entry and exit
@@ -329,23 +438,23 @@ module mlse_top
   // south row, west to east
   mlse_tile u_tile0 (
     .clk        (clk),
-    .rst_n      (west_rst_n),
-    .dsp_valid  (west_dsp_valid),
-    .dsp_data   (west_dsp_data),
-    .dsp_phase  (west_dsp_phase),
-    .dsp_bank   (west_dsp_bank),
-    .dsp_mode   (west_dsp_mode),
-    .dsp_main   (tile_dsp_main[0]),
-    .dsp_other  (tile_dsp_other[0]),
-    .cfg_valid  (west_cfg_valid),
-    .cfg_bank   (west_cfg_bank),
-    .cfg_addr   (west_cfg_addr),
-    .cfg_data   (west_cfg_data),
-    .cfg_h0     (west_cfg_h0),
+    .rst_n      (spine_col0_rst_n),
+    .dsp_valid  (spine_col0_dsp_valid),
+    .dsp_data   (spine_col0_dsp.data),
+    .dsp_phase  (spine_col0_dsp.phase),
+    .dsp_bank   (spine_col0_dsp.bank),
+    .dsp_mode   (spine_col0_dsp.mode),
+    .dsp_main   (spine_col0_tile0_select.main),
+    .dsp_other  (spine_col0_tile0_select.other),
+    .cfg_valid  (spine_col0_cfg_valid),
+    .cfg_bank   (spine_col0_cfg.bank),
+    .cfg_addr   (spine_col0_cfg.addr),
+    .cfg_data   (spine_col0_cfg.data),
+    .cfg_h0     (spine_col0_cfg.h0),
     .res_valid  (tile_res_valid[0]),
-    .res_dec    (tile_res_dec[0]),
-    .res_sum    (tile_res_sum[0]),
-    .res_energy (tile_res_energy[0]),
+    .res_dec    (tile_res[0].dec),
+    .res_sum    (tile_res[0].sum),
+    .res_energy (tile_res[0].energy),
     .txb_in     (south_txb_entry),
     .txb_out    (south_txb_tile0),
     .scan_en    (scan_en),
@@ -356,23 +465,23 @@ module mlse_top
 
   mlse_tile u_tile1 (
     .clk        (clk),
-    .rst_n      (west_rst_n),
-    .dsp_valid  (west_dsp_valid),
-    .dsp_data   (west_dsp_data),
-    .dsp_phase  (west_dsp_phase),
-    .dsp_bank   (west_dsp_bank),
-    .dsp_mode   (west_dsp_mode),
-    .dsp_main   (tile_dsp_main[1]),
-    .dsp_other  (tile_dsp_other[1]),
-    .cfg_valid  (west_cfg_valid),
-    .cfg_bank   (west_cfg_bank),
-    .cfg_addr   (west_cfg_addr),
-    .cfg_data   (west_cfg_data),
-    .cfg_h0     (west_cfg_h0),
+    .rst_n      (spine_col1_rst_n),
+    .dsp_valid  (spine_col1_dsp_valid),
+    .dsp_data   (spine_col1_dsp.data),
+    .dsp_phase  (spine_col1_dsp.phase),
+    .dsp_bank   (spine_col1_dsp.bank),
+    .dsp_mode   (spine_col1_dsp.mode),
+    .dsp_main   (spine_col1_tile1_select.main),
+    .dsp_other  (spine_col1_tile1_select.other),
+    .cfg_valid  (spine_col1_cfg_valid),
+    .cfg_bank   (spine_col1_cfg.bank),
+    .cfg_addr   (spine_col1_cfg.addr),
+    .cfg_data   (spine_col1_cfg.data),
+    .cfg_h0     (spine_col1_cfg.h0),
     .res_valid  (tile_res_valid[1]),
-    .res_dec    (tile_res_dec[1]),
-    .res_sum    (tile_res_sum[1]),
-    .res_energy (tile_res_energy[1]),
+    .res_dec    (tile_res[1].dec),
+    .res_sum    (tile_res[1].sum),
+    .res_energy (tile_res[1].energy),
     .txb_in     (south_txb_tile0),
     .txb_out    (south_txb_tile1),
     .scan_en    (scan_en),
@@ -383,23 +492,23 @@ module mlse_top
 
   mlse_tile u_tile2 (
     .clk        (clk),
-    .rst_n      (east_rst_n),
-    .dsp_valid  (east_dsp_valid),
-    .dsp_data   (east_dsp_data),
-    .dsp_phase  (east_dsp_phase),
-    .dsp_bank   (east_dsp_bank),
-    .dsp_mode   (east_dsp_mode),
-    .dsp_main   (tile_dsp_main[2]),
-    .dsp_other  (tile_dsp_other[2]),
-    .cfg_valid  (east_cfg_valid),
-    .cfg_bank   (east_cfg_bank),
-    .cfg_addr   (east_cfg_addr),
-    .cfg_data   (east_cfg_data),
-    .cfg_h0     (east_cfg_h0),
+    .rst_n      (spine_col2_rst_n),
+    .dsp_valid  (spine_col2_dsp_valid),
+    .dsp_data   (spine_col2_dsp.data),
+    .dsp_phase  (spine_col2_dsp.phase),
+    .dsp_bank   (spine_col2_dsp.bank),
+    .dsp_mode   (spine_col2_dsp.mode),
+    .dsp_main   (spine_col2_tile2_select.main),
+    .dsp_other  (spine_col2_tile2_select.other),
+    .cfg_valid  (spine_col2_cfg_valid),
+    .cfg_bank   (spine_col2_cfg.bank),
+    .cfg_addr   (spine_col2_cfg.addr),
+    .cfg_data   (spine_col2_cfg.data),
+    .cfg_h0     (spine_col2_cfg.h0),
     .res_valid  (tile_res_valid[2]),
-    .res_dec    (tile_res_dec[2]),
-    .res_sum    (tile_res_sum[2]),
-    .res_energy (tile_res_energy[2]),
+    .res_dec    (tile_res[2].dec),
+    .res_sum    (tile_res[2].sum),
+    .res_energy (tile_res[2].energy),
     .txb_in     (south_txb_tile1),
     .txb_out    (south_txb_tile2),
     .scan_en    (scan_en),
@@ -410,23 +519,23 @@ module mlse_top
 
   mlse_tile u_tile3 (
     .clk        (clk),
-    .rst_n      (east_rst_n),
-    .dsp_valid  (east_dsp_valid),
-    .dsp_data   (east_dsp_data),
-    .dsp_phase  (east_dsp_phase),
-    .dsp_bank   (east_dsp_bank),
-    .dsp_mode   (east_dsp_mode),
-    .dsp_main   (tile_dsp_main[3]),
-    .dsp_other  (tile_dsp_other[3]),
-    .cfg_valid  (east_cfg_valid),
-    .cfg_bank   (east_cfg_bank),
-    .cfg_addr   (east_cfg_addr),
-    .cfg_data   (east_cfg_data),
-    .cfg_h0     (east_cfg_h0),
+    .rst_n      (spine_col3_rst_n),
+    .dsp_valid  (spine_col3_dsp_valid),
+    .dsp_data   (spine_col3_dsp.data),
+    .dsp_phase  (spine_col3_dsp.phase),
+    .dsp_bank   (spine_col3_dsp.bank),
+    .dsp_mode   (spine_col3_dsp.mode),
+    .dsp_main   (spine_col3_tile3_select.main),
+    .dsp_other  (spine_col3_tile3_select.other),
+    .cfg_valid  (spine_col3_cfg_valid),
+    .cfg_bank   (spine_col3_cfg.bank),
+    .cfg_addr   (spine_col3_cfg.addr),
+    .cfg_data   (spine_col3_cfg.data),
+    .cfg_h0     (spine_col3_cfg.h0),
     .res_valid  (tile_res_valid[3]),
-    .res_dec    (tile_res_dec[3]),
-    .res_sum    (tile_res_sum[3]),
-    .res_energy (tile_res_energy[3]),
+    .res_dec    (tile_res[3].dec),
+    .res_sum    (tile_res[3].sum),
+    .res_energy (tile_res[3].energy),
     .txb_in     (south_txb_tile2),
     .txb_out    (south_txb_tile3),
     .scan_en    (scan_en),
@@ -438,23 +547,23 @@ module mlse_top
   // north row, west to east
   mlse_tile u_tile4 (
     .clk        (clk),
-    .rst_n      (west_rst_n),
-    .dsp_valid  (west_dsp_valid),
-    .dsp_data   (west_dsp_data),
-    .dsp_phase  (west_dsp_phase),
-    .dsp_bank   (west_dsp_bank),
-    .dsp_mode   (west_dsp_mode),
-    .dsp_main   (tile_dsp_main[4]),
-    .dsp_other  (tile_dsp_other[4]),
-    .cfg_valid  (west_cfg_valid),
-    .cfg_bank   (west_cfg_bank),
-    .cfg_addr   (west_cfg_addr),
-    .cfg_data   (west_cfg_data),
-    .cfg_h0     (west_cfg_h0),
+    .rst_n      (spine_col0_rst_n),
+    .dsp_valid  (spine_col0_dsp_valid),
+    .dsp_data   (spine_col0_dsp.data),
+    .dsp_phase  (spine_col0_dsp.phase),
+    .dsp_bank   (spine_col0_dsp.bank),
+    .dsp_mode   (spine_col0_dsp.mode),
+    .dsp_main   (spine_col0_tile4_select.main),
+    .dsp_other  (spine_col0_tile4_select.other),
+    .cfg_valid  (spine_col0_cfg_valid),
+    .cfg_bank   (spine_col0_cfg.bank),
+    .cfg_addr   (spine_col0_cfg.addr),
+    .cfg_data   (spine_col0_cfg.data),
+    .cfg_h0     (spine_col0_cfg.h0),
     .res_valid  (tile_res_valid[4]),
-    .res_dec    (tile_res_dec[4]),
-    .res_sum    (tile_res_sum[4]),
-    .res_energy (tile_res_energy[4]),
+    .res_dec    (tile_res[4].dec),
+    .res_sum    (tile_res[4].sum),
+    .res_energy (tile_res[4].energy),
     .txb_in     (north_txb_entry),
     .txb_out    (north_txb_tile4),
     .scan_en    (scan_en),
@@ -465,23 +574,23 @@ module mlse_top
 
   mlse_tile u_tile5 (
     .clk        (clk),
-    .rst_n      (west_rst_n),
-    .dsp_valid  (west_dsp_valid),
-    .dsp_data   (west_dsp_data),
-    .dsp_phase  (west_dsp_phase),
-    .dsp_bank   (west_dsp_bank),
-    .dsp_mode   (west_dsp_mode),
-    .dsp_main   (tile_dsp_main[5]),
-    .dsp_other  (tile_dsp_other[5]),
-    .cfg_valid  (west_cfg_valid),
-    .cfg_bank   (west_cfg_bank),
-    .cfg_addr   (west_cfg_addr),
-    .cfg_data   (west_cfg_data),
-    .cfg_h0     (west_cfg_h0),
+    .rst_n      (spine_col1_rst_n),
+    .dsp_valid  (spine_col1_dsp_valid),
+    .dsp_data   (spine_col1_dsp.data),
+    .dsp_phase  (spine_col1_dsp.phase),
+    .dsp_bank   (spine_col1_dsp.bank),
+    .dsp_mode   (spine_col1_dsp.mode),
+    .dsp_main   (spine_col1_tile5_select.main),
+    .dsp_other  (spine_col1_tile5_select.other),
+    .cfg_valid  (spine_col1_cfg_valid),
+    .cfg_bank   (spine_col1_cfg.bank),
+    .cfg_addr   (spine_col1_cfg.addr),
+    .cfg_data   (spine_col1_cfg.data),
+    .cfg_h0     (spine_col1_cfg.h0),
     .res_valid  (tile_res_valid[5]),
-    .res_dec    (tile_res_dec[5]),
-    .res_sum    (tile_res_sum[5]),
-    .res_energy (tile_res_energy[5]),
+    .res_dec    (tile_res[5].dec),
+    .res_sum    (tile_res[5].sum),
+    .res_energy (tile_res[5].energy),
     .txb_in     (north_txb_tile4),
     .txb_out    (north_txb_tile5),
     .scan_en    (scan_en),
@@ -492,23 +601,23 @@ module mlse_top
 
   mlse_tile u_tile6 (
     .clk        (clk),
-    .rst_n      (east_rst_n),
-    .dsp_valid  (east_dsp_valid),
-    .dsp_data   (east_dsp_data),
-    .dsp_phase  (east_dsp_phase),
-    .dsp_bank   (east_dsp_bank),
-    .dsp_mode   (east_dsp_mode),
-    .dsp_main   (tile_dsp_main[6]),
-    .dsp_other  (tile_dsp_other[6]),
-    .cfg_valid  (east_cfg_valid),
-    .cfg_bank   (east_cfg_bank),
-    .cfg_addr   (east_cfg_addr),
-    .cfg_data   (east_cfg_data),
-    .cfg_h0     (east_cfg_h0),
+    .rst_n      (spine_col2_rst_n),
+    .dsp_valid  (spine_col2_dsp_valid),
+    .dsp_data   (spine_col2_dsp.data),
+    .dsp_phase  (spine_col2_dsp.phase),
+    .dsp_bank   (spine_col2_dsp.bank),
+    .dsp_mode   (spine_col2_dsp.mode),
+    .dsp_main   (spine_col2_tile6_select.main),
+    .dsp_other  (spine_col2_tile6_select.other),
+    .cfg_valid  (spine_col2_cfg_valid),
+    .cfg_bank   (spine_col2_cfg.bank),
+    .cfg_addr   (spine_col2_cfg.addr),
+    .cfg_data   (spine_col2_cfg.data),
+    .cfg_h0     (spine_col2_cfg.h0),
     .res_valid  (tile_res_valid[6]),
-    .res_dec    (tile_res_dec[6]),
-    .res_sum    (tile_res_sum[6]),
-    .res_energy (tile_res_energy[6]),
+    .res_dec    (tile_res[6].dec),
+    .res_sum    (tile_res[6].sum),
+    .res_energy (tile_res[6].energy),
     .txb_in     (north_txb_tile5),
     .txb_out    (north_txb_tile6),
     .scan_en    (scan_en),
@@ -519,23 +628,23 @@ module mlse_top
 
   mlse_tile u_tile7 (
     .clk        (clk),
-    .rst_n      (east_rst_n),
-    .dsp_valid  (east_dsp_valid),
-    .dsp_data   (east_dsp_data),
-    .dsp_phase  (east_dsp_phase),
-    .dsp_bank   (east_dsp_bank),
-    .dsp_mode   (east_dsp_mode),
-    .dsp_main   (tile_dsp_main[7]),
-    .dsp_other  (tile_dsp_other[7]),
-    .cfg_valid  (east_cfg_valid),
-    .cfg_bank   (east_cfg_bank),
-    .cfg_addr   (east_cfg_addr),
-    .cfg_data   (east_cfg_data),
-    .cfg_h0     (east_cfg_h0),
+    .rst_n      (spine_col3_rst_n),
+    .dsp_valid  (spine_col3_dsp_valid),
+    .dsp_data   (spine_col3_dsp.data),
+    .dsp_phase  (spine_col3_dsp.phase),
+    .dsp_bank   (spine_col3_dsp.bank),
+    .dsp_mode   (spine_col3_dsp.mode),
+    .dsp_main   (spine_col3_tile7_select.main),
+    .dsp_other  (spine_col3_tile7_select.other),
+    .cfg_valid  (spine_col3_cfg_valid),
+    .cfg_bank   (spine_col3_cfg.bank),
+    .cfg_addr   (spine_col3_cfg.addr),
+    .cfg_data   (spine_col3_cfg.data),
+    .cfg_h0     (spine_col3_cfg.h0),
     .res_valid  (tile_res_valid[7]),
-    .res_dec    (tile_res_dec[7]),
-    .res_sum    (tile_res_sum[7]),
-    .res_energy (tile_res_energy[7]),
+    .res_dec    (tile_res[7].dec),
+    .res_sum    (tile_res[7].sum),
+    .res_energy (tile_res[7].energy),
     .txb_in     (north_txb_tile6),
     .txb_out    (north_txb_tile7),
     .scan_en    (scan_en),
