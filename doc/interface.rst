@@ -104,7 +104,7 @@ Offset    Register       Access  Fields (reset value)
 0x030     WINDOWS        RO      15:0 windows completed since the core reset, wrapping (0)
 ========  =============  ======  ===========================================================================
 
-Unlisted bits read 0 and ignore writes. WINDOW_LOG2 values below 7 act as 7 and values above 12 as 12, but the register reads back as written. A WINDOW_LOG2 lowered below the count of the window in progress ends that window with the next result. Mode code 3 acts as full. MODE_TH, TAIL_TH and SLICER values are in the units of the estimator: quarter LSB for taps, with H0 and H0_MIN signed and TH_RED, TH_FULL and HYST unsigned, and LSB squared for energies. STATUS.MODE and STATUS.BANK give the mode and bank of the most recent flip, and after a core reset the reset mode and bank 0.
+Unlisted bits read 0 and ignore writes. WINDOW_LOG2 values below 7 act as 7 and values above 12 as 12, but the register reads back as written. A WINDOW_LOG2 lowered below the count of the window in progress ends that window with the next result. Mode code 3 acts as full, and STATUS.MODE then reads 2. MODE_TH, TAIL_TH and SLICER values are in the units of the estimator: quarter LSB for taps, with H0 and H0_MIN signed and TH_RED, TH_FULL and HYST unsigned, and LSB squared for energies. STATUS.MODE and STATUS.BANK give the mode and bank of the most recent flip, and after a core reset the reset mode and bank 0.
 
 Where requests meet
 -------------------
