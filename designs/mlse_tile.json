@@ -1,0 +1,46 @@
+{
+  "top": "mlse_tile",
+  "files": [
+    "rtl/mlse_pkg.sv",
+    "rtl/mlse_clock_gate.sv",
+    "rtl/mlse_branch_metric.sv",
+    "rtl/mlse_acs.sv",
+    "rtl/mlse_survivor.sv",
+    "rtl/mlse_error_corr.sv",
+    "rtl/mlse_engine.sv",
+    "rtl/mlse_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mlse_tb",
+    "files": [
+      "rtl/mlse_clock_mux.sv",
+      "rtl/mlse_sync.sv",
+      "rtl/mlse_reset_sync.sv",
+      "rtl/mlse_framer.sv",
+      "rtl/mlse_dispatch.sv",
+      "rtl/mlse_reassembly.sv",
+      "rtl/mlse_tail_estimator.sv",
+      "rtl/mlse_apb_regs.sv",
+      "rtl/mlse_top.sv",
+      "tb/mlse_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mlse_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/mlse_tile/config.mk", "sdc": ["constraints/mlse_tile.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

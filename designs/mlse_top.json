@@ -1,0 +1,58 @@
+{
+  "top": "mlse_top",
+  "files": [
+    "rtl/mlse_pkg.sv",
+    "rtl/mlse_clock_gate.sv",
+    "rtl/mlse_clock_mux.sv",
+    "rtl/mlse_sync.sv",
+    "rtl/mlse_reset_sync.sv",
+    "rtl/mlse_branch_metric.sv",
+    "rtl/mlse_acs.sv",
+    "rtl/mlse_survivor.sv",
+    "rtl/mlse_error_corr.sv",
+    "rtl/mlse_engine.sv",
+    "rtl/mlse_tile.sv",
+    "rtl/mlse_framer.sv",
+    "rtl/mlse_dispatch.sv",
+    "rtl/mlse_reassembly.sv",
+    "rtl/mlse_tail_estimator.sv",
+    "rtl/mlse_apb_regs.sv",
+    "rtl/mlse_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "mlse_tb",
+    "files": ["tb/mlse_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mode_full",
+      "+test=mode_reduced",
+      "+test=mode_dfe",
+      "+test=adapt",
+      "+test=config_writes",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=muted",
+      "+test=gaps"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/mlse_model.py",
+  "macros": ["mlse_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mlse_top/config.mk", "sdc": ["constraints/mlse_top.func.sdc"]},
+  "goal": {"figure": "bench_decided_symbols_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,679 @@
+#!/usr/bin/env python3
+import math
+import pathlib
+import random
+import sys
+
+import mlse_model as model
+from mlse_model import ADDR, CONFIG_MASK, CONFIG_RESET, DFE, FULL, REDUCED, ModelError
+
+CASES = model.ROOT / "tests" / "cases"
+WRITER = "model/generate.py"
+
+# apb timing in clk cycles, taken at the sign-off periods
+CLK_NS = 1.176
+PCLK_NS = 10.0
+
+
+def pclks(count):
+    return math.ceil(count * PCLK_NS / CLK_NS)
+
+
+PRESET_RELEASE = pclks(5)
+READ_TIME = pclks(8)
+WRITE_TIME = pclks(12)
+WRITE_LANDS = pclks(1)
+STALE = pclks(14)
+
+READ, WRITE, APB_RESET, CUT_WRITE = range(4)
+
+ENGINES, LATENCY = model.read_interface()
+R_CORE = LATENCY["R_CORE"]
+D_UPD = LATENCY["D_UPD"]
+L_DEC = LATENCY["L_DEC"]
+MODE_NAMES = {DFE: "DFE-aided", REDUCED: "reduced", FULL: "full"}
+
+
+class Channel:
+    def __init__(self, rng, taps=(32, 0, 0, 0), noise=0.0, kind="isi"):
+        self.rng = rng
+        self.taps = taps
+        self.noise = noise
+        self.kind = kind
+        self.history = [rng.randrange(4) for _ in range(3)]
+
+    def beat(self):
+        samples = []
+        symbols = []
+        for _ in range(model.LANES):
+            symbol = self.rng.randrange(4)
+            self.history = [symbol] + self.history[:3]
+            symbols.append(symbol)
+            if self.kind == "zero":
+                samples.append(0)
+            elif self.kind == "uniform":
+                samples.append(self.rng.randrange(-32, 32))
+            else:
+                level = sum(h * model.level(a) for h, a in zip(self.taps, self.history))
+                value = math.floor(level / 4 + self.rng.gauss(0.0, self.noise) + 0.5) \
+                    if self.noise else (level + 2) >> 2
+                samples.append(max(-32, min(31, value)))
+        return samples, symbols
+
+
+def always():
+    return True
+
+
+def bursty(rng, on, off):
+    def pattern():
+        while True:
+            for _ in range(rng.randint(*on)):
+                yield True
+            for _ in range(rng.randint(*off)):
+                yield False
+    stream = pattern()
+    return lambda: next(stream)
+
+
+class Run:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.channel = Channel(self.rng)
+        self.valid = always
+        self.cycles = []
+        self.ops = []
+        self.apb_low = PRESET_RELEASE
+        self.apb_high = PRESET_RELEASE
+        self.shadow = dict(CONFIG_RESET)
+        self.config = model.ConfigHistory()
+        self.clears = []
+        self.blackouts = []
+        self.rst_n = 0
+        self.release = None
+        self.taken = []
+        self.toggle = 0
+        self.figure = 0
+        self.log2 = 8
+        self.epochs = []
+        self.checks = []
+
+    @property
+    def now(self):
+        return len(self.cycles)
+
+    # core side
+
+    def cycle(self, valid=None):
+        now = self.now
+        if valid is None:
+            valid = self.valid()
+        if valid:
+            samples, symbols = self.channel.beat()
+        else:
+            samples = [self.rng.randrange(-32, 32) for _ in range(model.LANES)]
+            symbols = None
+        if self.rst_n and valid and now >= self.release + R_CORE:
+            self.taken.append((now, symbols))
+        self.cycles.append((self.rst_n, int(valid), samples, self.toggle, self.figure))
+
+    def idle(self, count):
+        for _ in range(count):
+            self.cycle(False)
+
+    def traffic(self, count):
+        for _ in range(count):
+            self.cycle()
+
+    def until_beat(self, beat, extra=0):
+        while len(self.taken) <= beat:
+            self.cycle()
+        last = self.taken[beat][0]
+        self.traffic(extra)
+        return last
+
+    def until_block(self, block, extra=0):
+        return self.until_beat(model.block_pieces(block)[-1][0], extra)
+
+    def window_block(self, window):
+        """The last block of a window, counted from the core reset."""
+        return (window << self.log2) - 1
+
+    def core_reset(self, length, valid=True):
+        self.rst_n = 0
+        for _ in range(length):
+            self.cycle(valid)
+        self.rst_n = 1
+        self.release = self.now
+        self.taken = []
+        self.epochs.append(self.taken)
+
+    def start(self, length):
+        self.core_reset(length, valid=False)
+
+    # apb side
+
+    def schedule(self, at, low_time, high_time):
+        start_low = max(self.apb_low, at)
+        start_high = max(self.apb_high, at)
+        self.apb_low = start_low + low_time
+        self.apb_high = start_high + high_time
+        return start_low, start_high
+
+    def write(self, name, value, at=0, err=0):
+        addr = ADDR.get(name, name)
+        start_low, start_high = self.schedule(at, pclks(2), WRITE_TIME)
+        self.ops.append([at, self.apb_high, WRITE, addr, value, 0, 0, err, 0, None])
+        self.land(addr, value, start_low + WRITE_LANDS, self.apb_high)
+
+    def land(self, addr, value, low, high):
+        for name, address in ADDR.items():
+            if address == addr & 0xFFC:
+                break
+        else:
+            return
+        if name in CONFIG_MASK:
+            self.shadow[name] = value & CONFIG_MASK[name]
+            self.config.change(name, low, high, value)
+        elif name == "STATUS":
+            self.clears.append((low, high, value))
+
+    def read(self, name, at=0, addr=None, need=0xFFFFFFFF):
+        addr = ADDR[name] if addr is None else addr
+        start_low, _start_high = self.schedule(at, pclks(2), READ_TIME)
+        if name in CONFIG_RESET:
+            expect, pending = self.shadow[name], None
+        elif name == "ID":
+            expect, pending = model.id_value(ENGINES), None
+        else:
+            expect, pending = 0, (name, start_low - STALE, self.apb_high)
+        self.ops.append([at, self.apb_high, READ, addr, 0, expect, need, 0, 0, pending])
+
+    def read_unmapped(self, addr, at=0):
+        self.schedule(at, pclks(2), READ_TIME)
+        self.ops.append([at, self.apb_high, READ, addr, 0, 0, 0xFFFFFFFF, 1, 0, None])
+
+    def apb_reset(self, length, at=0, cut=None):
+        if cut is None:
+            start_low, start_high = self.schedule(at, pclks(length), pclks(length + 2))
+            assert_high = start_high + pclks(1)
+            self.ops.append([at, self.apb_high, APB_RESET, 0, 0, 0, 0, 0, length, None])
+        else:
+            name, value = cut
+            start_low, start_high = self.schedule(at, pclks(length + 2), pclks(length + 6))
+            assert_high = start_high + pclks(4)
+            self.ops.append([at, self.apb_high, CUT_WRITE, ADDR[name], value, 0, 0, 0, length,
+                             None])
+            self.config.change(name, start_low + WRITE_LANDS, assert_high, value)
+        for name, value in CONFIG_RESET.items():
+            self.config.change(name, start_low, assert_high + 8, value)
+        self.shadow = dict(CONFIG_RESET)
+        self.blackouts.append((start_low, self.apb_high + STALE))
+
+    def quiet_reads(self, names):
+        """Idle long enough for status to settle, then read."""
+        at = max(self.now, self.apb_high) + STALE + 20
+        for name in names:
+            self.read(name, at=at)
+        self.idle(self.apb_high - self.now + 8)
+
+    # results
+
+    def build(self):
+        stim = [(rst_n, valid, samples) for rst_n, valid, samples, _t, _f in self.cycles]
+        detector = model.Detector()
+        beats = detector.run(stim, self.config, self.blackouts, self.clears)
+        for op in self.ops:
+            if op[2] != READ or op[9] is None:
+                continue
+            name, low, high = op[9]
+            if name in CONFIG_RESET or name == "ID":
+                continue
+            value, mask = detector.register(name, low, high)
+            if op[6] & ~mask:
+                raise ModelError(f"{self.name}: {name} read in cycles {low} to {high} is not "
+                                 f"settled (mask {mask:08x})")
+            op[5] = value
+            op[6] = mask
+        self.detector = detector
+        self.beats = beats
+        return self
+
+    def sent(self, block):
+        beats = self.epochs[block.epoch]
+        symbols = []
+        for beat, lanes, _position in model.block_pieces(block.index):
+            symbols += beats[beat][1][lanes[0]:lanes[1]]
+        return symbols[model.WARMUP:model.WARMUP + model.DECIDED]
+
+    def check_clean(self):
+        """On a clean channel every decision equals the sent symbol."""
+        for block in self.detector.blocks:
+            if block.emitted and block.decisions != self.sent(block):
+                raise ModelError(f"{self.name}: block {block.index} of epoch {block.epoch} "
+                                 f"differs from the sent symbols")
+
+    def errors(self, block):
+        return sum(d != s for d, s in zip(block.decisions, self.sent(block)))
+
+    def write_files(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        header = f"// {WRITER} wrote this file for the run {self.name}\n"
+
+        lines = [header]
+        for rst_n, valid, samples, toggle, figure in self.cycles:
+            word = 0
+            for lane, sample in enumerate(samples):
+                word |= (sample & 63) << (6 * lane)
+            word |= valid << 192 | rst_n << 193 | toggle << 194 | figure << 195
+            lines.append(f"{word:049x}\n")
+        (folder / "stim.hex").write_text("".join(lines))
+
+        lines = [header]
+        for cycle, word in self.beats:
+            lines.append(f"{cycle:08x}{word:016x}\n")
+        lines.append(f"{0xFFFFFFFF:08x}{0:016x}\n")
+        (folder / "dec.hex").write_text("".join(lines))
+
+        lines = [header]
+        for op in self.ops:
+            start, deadline, kind, addr, wdata, expect, mask, err, count = op[:9]
+            lines.append(" ".join(f"{v:x}" for v in (start, deadline, kind, addr, wdata,
+                                                      expect, mask, err, count)) + "\n")
+        (folder / "apb.txt").write_text("".join(lines))
+
+        (folder / "run.txt").write_text(
+            f"{header}cycles {len(self.cycles)}\ntxb_delay {LATENCY['L_TXB']}\n")
+
+    def traffic_to_reset(self, reset_at):
+        """Traffic up to a core reset, with a pause so that no block falls due near it."""
+        self.traffic(reset_at - L_DEC - 5 - self.now)
+        self.idle(18)
+        self.traffic(reset_at - self.now)
+
+
+def startup(run, writes, reads=()):
+    """Both resets at time zero and the run's own configuration written while the core is
+    held in reset."""
+    for name, value in writes:
+        run.write(name, value, at=PRESET_RELEASE)
+    for name in reads:
+        run.read(name)
+    run.start(run.apb_high + 24)
+
+
+def workload():
+    run = Run("workload", 1, "Full mode forced in all engines on random samples at full rate, "
+              "every transmit-bus bit toggling. Prints both figures.")
+    run.channel = Channel(run.rng, kind="uniform")
+    run.log2 = 7
+    startup(run, [("CTRL", 0x0706)], ["CTRL"])
+    run.traffic(200)
+    run.toggle = 1
+    run.traffic(200)
+    run.figure = 1
+    figure_start = run.now
+    run.until_block(run.window_block(8), extra=160)
+    run.traffic(-(run.now - figure_start) % 5)
+    run.figure = 0
+    run.quiet_reads(["TAPS", "TAIL_ENERGY", "WINDOWS", "STATUS"])
+    run.read_unmapped(0x024)
+    return run
+
+
+def forced(name, seed, mode, taps, noise, log2, bursts=None, unlisted=0, summary=""):
+    run = Run(name, seed, summary)
+    run.channel = Channel(run.rng, taps=taps, noise=noise)
+    if bursts:
+        run.valid = bursty(run.rng, *bursts)
+    run.log2 = max(log2, 7)
+    startup(run, [("CTRL", unlisted | log2 << 8 | 4 | mode)], ["CTRL"])
+    run.until_block(run.window_block(1), extra=160)
+    run.quiet_reads(["TAPS", "TAIL_ENERGY", "WINDOWS", "STATUS"])
+    run.until_block(run.window_block(3), extra=160)
+    run.quiet_reads(["TAPS", "TAIL_ENERGY", "WINDOWS", "STATUS"])
+    run.traffic(120)
+    return run
+
+
+def mode_full():
+    return forced("mode_full", 2, 3, (32, 16, 8, 0), 0.7, 8,
+                  summary="Full mode forced, as mode code 3, on the channel h = 8, 4, 2 LSB with "
+                  "noise, at full rate and the default window of 256 blocks. The tables adapt "
+                  "although the mode never changes.")
+
+
+def mode_reduced():
+    return forced("mode_reduced", 3, REDUCED, (28, 12, 6, 2), 1.0, 7, bursts=((1, 24), (1, 12)),
+                  summary="Reduced mode forced on an ISI channel with noise, with valid "
+                  "bursts and gaps.")
+
+
+def mode_dfe():
+    return forced("mode_dfe", 4, DFE, (32, 6, 3, 0), 0.8, 3, unlisted=0xA5A5F0F0,
+                  summary="DFE-aided mode forced on an ISI channel with noise at full rate. "
+                  "WINDOW_LOG2 is written as 3 and acts as 7, and CTRL is written with its "
+                  "unlisted bits set.")
+
+
+def adapt():
+    run = Run("adapt", 5, "Mode chosen by the estimator with hysteresis while the channel's "
+              "first post-cursor steps through 0, 10, 20, 15, 7 and 3 quarter LSB, one window "
+              "each. Decisions and the mode follow the model from the first block.")
+    run.channel = Channel(run.rng, taps=(28, 0, 2, 0), noise=0.6)
+    run.log2 = 7
+    startup(run, [("CTRL", 0x0700)])
+    phases = (0, 10, 20, 15, 7, 3, 3)
+    for window in range(1, 7):
+        run.channel.taps = (28, phases[window - 1], 2, 0)
+        run.until_block(run.window_block(window) - 1)
+        if window in (3, 5):
+            run.channel.taps = (28, phases[window], 2, 0)
+            run.until_block(run.window_block(window), extra=160)
+            run.quiet_reads(["STATUS", "TAPS"])
+    run.channel.taps = (28, phases[6], 2, 0)
+    run.until_block(run.window_block(7), extra=160)
+    run.quiet_reads(["STATUS", "TAPS", "TAIL_ENERGY", "WINDOWS"])
+    run.checks.append(check_hysteresis)
+    return run
+
+
+def check_hysteresis(run):
+    """The run must hold full mode and reduced mode on their hysteresis alone."""
+    th_red, th_full = 8, 16
+    held = set()
+    current = FULL
+    for window in run.detector.windows:
+        (mode,) = window["modes"]
+        mu = abs(window["taps"][1])
+        if current == FULL and mode == FULL and mu < th_full:
+            held.add(FULL)
+        if current != DFE and mode == REDUCED and mu < th_red:
+            held.add(REDUCED)
+        current = mode
+    if held != {FULL, REDUCED}:
+        raise ModelError(f"{run.name}: hysteresis held only {sorted(held)}")
+
+
+def config_writes():
+    run = Run("config_writes", 6, "Forced-mode and threshold writes in mid-traffic on a clean "
+              "channel. Decisions must equal the sent symbols whichever window end takes a "
+              "write, and STATUS.MODE must show the new mode by the second window end.")
+    run.channel = Channel(run.rng, taps=(32, 0, 0, 0), noise=0.0)
+    run.log2 = 7
+    startup(run, [("CTRL", 0x0700)])
+    window = 0
+
+    def next_window(extra=0):
+        nonlocal window
+        window += 1
+        return run.until_block(run.window_block(window), extra=extra)
+
+    # force reduced, landing inside a window end
+    next_window(extra=60)
+    run.write("CTRL", 0x0705, at=run.now)
+    next_window(extra=160)
+    run.quiet_reads(["STATUS", "CTRL"])
+
+    # force DFE-aided in mid-window
+    next_window(extra=150)
+    run.write("CTRL", 0x0704, at=run.now)
+    next_window(extra=160)
+    run.quiet_reads(["STATUS"])
+
+    # estimator with TH_RED at 0, written around a window end
+    next_window(extra=20)
+    run.write("MODE_TH", 0xFF00FF00, at=run.now)
+    run.write("CTRL", 0x0700)
+    next_window(extra=160)
+    run.quiet_reads(["STATUS", "MODE_TH"])
+
+    # TH_TAIL at 0 selects full mode
+    next_window(extra=100)
+    run.write("TAIL_TH", 0x0000, at=run.now)
+    next_window(extra=160)
+    run.quiet_reads(["STATUS", "TAPS", "TAIL_ENERGY", "TAIL_TH"])
+    run.checks.append(Run.check_clean)
+    return run
+
+
+def core_reset():
+    run = Run("core_reset", 7, "Core resets in mid-traffic with smp_valid held high: a long "
+              "one during a table rewrite with APB writes and reads while the core is held, "
+              "and a two-cycle pulse. An APB access and a sample beat come in the first "
+              "cycle after each reset ends.")
+    run.channel = Channel(run.rng, taps=(32, 12, 4, 0), noise=0.8)
+    run.log2 = 7
+    startup(run, [("CTRL", 0x0700)])
+    last = run.until_block(run.window_block(1))
+
+    # long reset while the window's tables are being written
+    reset_at = last + 110
+    run.traffic_to_reset(reset_at)
+    run.write("CTRL", 0x0705, at=reset_at + 10)
+    run.write("MODE_TH", 0x030A06)
+    run.read("TAPS", at=reset_at + 10 + STALE)
+    run.read("WINDOWS")
+    run.read("STATUS", need=0xFFFFFFFC)
+    run.core_reset(run.apb_high + 30 - reset_at)
+    release = run.now
+    run.read("CTRL", at=release)
+    run.read("MODE_TH")
+    run.read("STATUS", at=release + STALE + 16)
+    run.until_block(run.window_block(1), extra=160)
+    run.quiet_reads(["STATUS", "TAPS", "WINDOWS"])
+
+    # short pulse in mid-window
+    run.until_block(run.window_block(1) + 60)
+    run.traffic_to_reset(run.now + 40)
+    run.core_reset(2)
+    release = run.now
+    run.write("CTRL", 0x0700, at=release)
+    run.read("CTRL")
+    run.read("STATUS", at=release + STALE + 16)
+    run.until_block(run.window_block(2), extra=160)
+    run.quiet_reads(["STATUS", "TAPS", "WINDOWS"])
+    return run
+
+
+def apb_reset():
+    run = Run("apb_reset", 8, "APB resets alone in mid-traffic: one between transfers and one "
+              "during a write, each followed by a read in the first pclk cycle after it "
+              "ends. The core keeps running, and the next window end uses the reset values. "
+              "Also unmapped addresses and writes to read-only registers.")
+    run.channel = Channel(run.rng, taps=(32, 16, 6, 0), noise=0.8)
+    run.log2 = 7
+    startup(run, [("CTRL", 0x0704)])
+    run.until_block(run.window_block(1), extra=150)
+
+    run.apb_reset(6, at=run.now)
+    run.read("CTRL")
+    run.traffic(40)
+    run.read_unmapped(0x040)
+    run.write(0xFFC, 0x5A5A5A5A, err=1)
+    run.write("ID", 0x12345678)
+    run.read("ID")
+    run.read("CTRL", addr=ADDR["CTRL"] | 2)
+    second = run.window_block(1) + 256
+    run.until_block(second, extra=160)
+    run.quiet_reads(["STATUS", "TAPS", "WINDOWS"])
+
+    run.write("CTRL", 0x0804, at=run.now)
+    run.traffic(120)
+    run.apb_reset(6, at=run.now, cut=("CTRL", 0x0805))
+    run.read("CTRL")
+    run.until_block(second + 256, extra=160)
+    run.quiet_reads(["STATUS", "TAPS", "WINDOWS", "CTRL"])
+    return run
+
+
+def muted():
+    run = Run("muted", 9, "A whole window of zero samples with smp_valid high, then normal "
+              "traffic. The estimator falls back to the slicer table of SLICER.H0, "
+              "STATUS.FALLBACK is set and cleared by a write of 1, and decisions recover.")
+    run.channel = Channel(run.rng, taps=(32, 4, 2, 0), noise=0.4)
+    run.log2 = 7
+    startup(run, [("CTRL", 0x0700), ("SLICER", 0x081C)], ["SLICER"])
+    first_beat = model.block_pieces(run.window_block(1) + 1)[0][0]
+    run.until_beat(first_beat - 1)
+    run.channel.kind = "zero"
+    run.until_block(run.window_block(2))
+    run.channel.kind = "isi"
+    run.traffic(160)
+    run.quiet_reads(["STATUS", "TAPS", "TAIL_ENERGY"])
+    run.write("STATUS", 0x20, at=run.now)
+    run.quiet_reads(["STATUS"])
+    run.until_block(run.window_block(3), extra=160)
+    run.quiet_reads(["STATUS", "TAPS"])
+    run.checks.append(check_recovery)
+    return run
+
+
+def check_recovery(run):
+    """Blocks on the slicer table after the muted window decide far better than the muted
+    ones."""
+    windows = run.detector.windows
+    if not windows[1]["fallback"] or windows[0]["fallback"] or windows[2]["fallback"]:
+        raise ModelError(f"{run.name}: fallback only after the muted window expected")
+    recovered = [b for b in run.detector.blocks if b.emitted and b.index > 0 and
+                 windows[1]["threshold"] <= b.first_cycle < windows[2]["threshold"]]
+    errors = sum(run.errors(b) for b in recovered)
+    if not recovered or errors > len(recovered):
+        raise ModelError(f"{run.name}: {errors} errors in {len(recovered)} blocks after the "
+                         f"fallback")
+
+
+def gaps():
+    run = Run("gaps", 10, "Valid bursts and gaps with the mode chosen by the estimator, on a "
+              "strong ISI channel. Two window ends are followed by beats placed so that the "
+              "first block issued D_UPD cycles after the window's last beat takes the new "
+              "tables and the one issued a cycle earlier does not.")
+    run.channel = Channel(run.rng, taps=(32, 20, 8, 0), noise=1.0)
+    run.valid = bursty(run.rng, on=(1, 30), off=(1, 9))
+    run.log2 = 7
+    startup(run, [("CTRL", 0x0700)])
+    run.boundaries = []
+    for window, offset in ((1, 0), (2, 1)):
+        last = run.until_block(run.window_block(window))
+        run.idle(last + D_UPD - 2 + offset - run.now)
+        for _ in range(3):
+            run.cycle(True)
+        run.boundaries.append(run.window_block(window))
+    run.until_block(run.window_block(3), extra=160)
+    run.quiet_reads(["STATUS", "TAPS"])
+    run.checks.append(check_boundaries)
+    return run
+
+
+def check_boundaries(run):
+    """Swapping the tables of the two blocks either side of a flip must change a decision, or
+    the run could not tell D_UPD from a cycle more or less."""
+    blocks = {b.index: b for b in run.detector.blocks if b.epoch == 0}
+    for window in run.boundaries:
+        before = blocks[window + 1]
+        after = blocks[window + 2]
+        if before.table == after.table:
+            raise ModelError(f"{run.name}: no new tables after block {window}")
+        changed = False
+        for block, other in ((before, after), (after, before)):
+            for mode in other.modes:
+                decisions, _sums, _energy = model.run_block(block.samples, other.table, mode)
+                changed |= decisions != block.decisions
+        if not changed:
+            raise ModelError(f"{run.name}: the flip after block {window} is not visible")
+
+
+RUNS = [workload, mode_full, mode_reduced, mode_dfe, adapt, config_writes, core_reset,
+        apb_reset, muted, gaps]
+
+
+def window_table(run):
+    rows = []
+    for window in run.detector.windows:
+        blocks = [b for b in run.detector.blocks
+                  if b.emitted and b.epoch == window["epoch"] and b.index <= window["block"]
+                  and b.index > window["block"] - (1 << window["log2"])]
+        errors = sum(run.errors(b) for b in blocks)
+        modes = "/".join(MODE_NAMES[m] for m in sorted(window["modes"]))
+        rows.append((window["epoch"], window["number"], window["last_cycle"],
+                     " ".join(str(h) for h in window["taps"]), window["tail"],
+                     "yes" if window["fallback"] else "no", modes,
+                     f"{errors}/{64 * len(blocks)}"))
+    return rows
+
+
+def table_rst(header, rows):
+    cells = [header] + [[str(c) for c in row] for row in rows]
+    widths = [max(len(row[i]) for row in cells) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(c.ljust(w) for c, w in zip(header, widths)).rstrip(), rule]
+    for row in cells[1:]:
+        lines.append("  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def readme(runs):
+    text = ["Test vectors\n============\n\n",
+            f"Every file in this folder was written by ``{WRITER}`` from the reference model "
+            "``model/mlse_model.py``, which follows the chapters on the interface and the "
+            "detection algorithm. Run ``python3 model/generate.py`` from the repository root "
+            "to write them again. The output is the same on every run.\n\n",
+            "Each run folder holds four files, read by the testbench with the run's name "
+            "given as ``+test=NAME``.\n\n",
+            table_rst(["File", "Contents"], [
+                ("stim.hex", "one word a ``clk`` cycle: bit 195 marks the throughput window, "
+                 "bit 194 toggles the transmit bus, bit 193 ``rst_n``, bit 192 ``smp_valid``, "
+                 "bits 191 to 0 ``smp_data``"),
+                ("dec.hex", "expected decision beats, the cycle in bits 95 to 64 and "
+                 "``dec_data`` below, ended by cycle ffffffff"),
+                ("apb.txt", "APB operations: earliest start cycle, deadline cycle, kind (0 "
+                 "read, 1 write, 2 APB reset, 3 write cut by an APB reset), address, write "
+                 "data, expected read data, mask of settled bits, expected ``apb_slverr`` and "
+                 "the reset length in ``pclk`` cycles"),
+                ("run.txt", "number of cycles and the transmit-bus delay"),
+            ]), "\n",
+            "Cycle n is the ``clk`` period that ends with the n-th rising edge from the start. "
+            "A read's expected value holds only in the bits whose value the specification "
+            "fixes over the read's whole span, which runs from "
+            f"{STALE} cycles before its start (the age of a status copy) to its deadline. "
+            f"Deadlines assume {CLK_NS} ns and {PCLK_NS:.0f} ns clock periods.\n\n",
+            "Runs\n----\n\n"]
+    rows = []
+    for run in runs:
+        blocks = sum(1 for b in run.detector.blocks if b.emitted)
+        rows.append((run.name, len(run.cycles), blocks, len(run.detector.windows),
+                     sum(1 for op in run.ops if op[2] == READ)))
+    text.append(table_rst(["Run", "Cycles", "Blocks out", "Windows", "APB reads"], rows))
+    text.append("\n")
+    for run in runs:
+        text.append(f"{run.name}\n{'~' * len(run.name)}\n\n{run.summary}\n\n")
+        text.append(table_rst(["Epoch", "Window", "Last beat", "h0 h1 h2 h3", "Tail",
+                               "Fallback", "Next mode", "Errors"], window_table(run)))
+        text.append("\n")
+    text.append("The errors column counts decisions that differ from the sent symbols in the "
+                "window's blocks. It is a property of the channel, and the testbench "
+                "compares decisions with the model, not with the sent symbols.\n")
+    return "".join(text)
+
+
+def main(names):
+    chosen = [f for f in RUNS if not names or f.__name__ in names]
+    runs = []
+    for make in chosen:
+        run = make().build()
+        for check in run.checks:
+            check(run)
+        run.write_files()
+        runs.append(run)
+        print(f"{run.name}: {len(run.cycles)} cycles, {len(run.beats)} decision beats, "
+              f"{len(run.detector.windows)} windows")
+    if not names:
+        (CASES / "README.rst").write_text(readme(runs))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,170 @@
+import random
+import unittest
+
+import mlse_model as model
+from mlse_model import DFE, FULL, REDUCED
+
+
+def clean_block(rng, h0=32):
+    symbols = [rng.randrange(4) for _ in range(model.BLOCK)]
+    samples = [(h0 * model.level(a) + 2) >> 2 for a in symbols]
+    return symbols, samples
+
+
+def stream(cycles, valid, rng, release=10):
+    stim = []
+    for cycle in range(cycles):
+        rst_n = int(cycle >= release)
+        data = [rng.randrange(-32, 32) for _ in range(model.LANES)]
+        stim.append((rst_n, int(valid(cycle)), data))
+    return stim
+
+
+class Arithmetic(unittest.TestCase):
+    def test_interface_table(self):
+        engines, latency = model.read_interface()
+        self.assertIn(engines, (4, 5, 6))
+        self.assertEqual(set(latency), {"L_DEC", "D_UPD", "R_CORE", "L_TXB"})
+
+    def test_rounding(self):
+        self.assertEqual([model.rnd4(x) for x in (-6, -3, -2, 1, 2, 6)], [-1, -1, 0, 0, 1, 2])
+        self.assertEqual(model.sat8(300), 127)
+        self.assertEqual(model.sat8(-300), -128)
+
+    def test_slicer_table(self):
+        table = model.slicer_table(32)
+        self.assertEqual(table[:4], (-24, -8, 8, 24))
+        self.assertEqual(table[4:8], table[:4])
+        self.assertEqual(table[16:], (0, 0, 0, 0))
+
+    def test_isi_table(self):
+        table = model.build_table(32, 16, 8)
+        self.assertEqual(table[4 * 3 + 0], model.rnd4(32 * -3 + 16 * 3))
+        self.assertEqual(table[16:], (-6, -2, 2, 6))
+
+    def test_modulo_compare(self):
+        self.assertTrue(model.better(250, 4))
+        self.assertFalse(model.better(4, 250))
+        self.assertFalse(model.better(7, 7))
+        self.assertEqual(model.minimum4(9, 3, 3, 200), 3)
+        self.assertEqual(model.minimum4(9, 3, 3, 5), 1)
+        self.assertEqual(model.minimum([250, 2, 250]), 0)
+
+    def test_single_minimum_within_spread(self):
+        rng = random.Random(3)
+        for _ in range(2000):
+            base = rng.randrange(256)
+            values = [(base + rng.randrange(127)) & 255 for _ in range(4)]
+            self.assertEqual(model.minimum4(*values), model.minimum(values))
+
+
+class Engine(unittest.TestCase):
+    def test_clean_channel_every_mode(self):
+        rng = random.Random(1)
+        table = model.slicer_table(32)
+        for mode in (DFE, REDUCED, FULL):
+            for _ in range(20):
+                symbols, samples = clean_block(rng)
+                decisions, sums, energy = model.run_block(samples, table, mode)
+                self.assertEqual(decisions, symbols[8:72])
+                self.assertEqual(energy, 0)
+                self.assertEqual(sums[0], sum(8 * model.level(a) ** 2 for a in symbols[8:72]))
+
+    def test_modes_agree_without_noise_on_isi(self):
+        rng = random.Random(2)
+        taps = (24, 8, 4)
+        table = model.build_table(*taps)
+        for _ in range(10):
+            symbols = [rng.randrange(4) for _ in range(model.BLOCK + 2)]
+            samples = [(sum(h * model.level(symbols[n - i]) for i, h in enumerate(taps)) + 2) >> 2
+                       for n in range(2, model.BLOCK + 2)]
+            for mode in (DFE, REDUCED, FULL):
+                decisions, _sums, _energy = model.run_block(samples, table, mode)
+                self.assertEqual(decisions, symbols[10:74])
+
+
+class Estimator(unittest.TestCase):
+    def test_taps_of_clean_windows(self):
+        rng = random.Random(4)
+        acc = [0, 0, 0, 0]
+        energy = 0
+        table = model.slicer_table(32)
+        for _ in range(128):
+            _symbols, samples = clean_block(rng)
+            _decisions, sums, q = model.run_block(samples, table, FULL)
+            acc = [a + s for a, s in zip(acc, sums)]
+            energy += q
+        taps, mse, tail = model.estimate(acc, energy, 7)
+        self.assertEqual(taps[0], 32)
+        self.assertLessEqual(max(abs(h) for h in taps[1:]), 1)
+        self.assertEqual(mse, 0)
+        self.assertEqual(tail, 0)
+
+    def test_hysteresis(self):
+        mode_th = 0x021008
+        tail_th = 64
+        self.assertEqual(model.select_mode(FULL, 15, 0, mode_th, tail_th), FULL)
+        self.assertEqual(model.select_mode(REDUCED, 15, 0, mode_th, tail_th), REDUCED)
+        self.assertEqual(model.select_mode(FULL, 13, 0, mode_th, tail_th), REDUCED)
+        self.assertEqual(model.select_mode(REDUCED, 6, 0, mode_th, tail_th), REDUCED)
+        self.assertEqual(model.select_mode(DFE, 6, 0, mode_th, tail_th), DFE)
+        self.assertEqual(model.select_mode(DFE, 0, 64, mode_th, tail_th), FULL)
+        self.assertEqual(model.select_mode(FULL, 0, 62, mode_th, tail_th), FULL)
+
+    def test_register_fields(self):
+        self.assertEqual(model.force_of(0x0807), (True, FULL))
+        self.assertEqual(model.window_log2(0x0300), 7)
+        self.assertEqual(model.window_log2(0x0F00), 12)
+        self.assertEqual(model.reset_mode(0x0805), REDUCED)
+        self.assertEqual(model.reset_mode(0x0001), FULL)
+        self.assertEqual(model.taps_word([32, -1, 2, -128]), 0x8002FF20)
+
+
+class Timing(unittest.TestCase):
+    def run_detector(self, stim, engines=None, ctrl=0x0700):
+        config = model.ConfigHistory()
+        config.change("CTRL", -100, -50, ctrl)
+        detector = model.Detector(engines=engines)
+        detector.run(stim, config)
+        return detector
+
+    def test_latency_and_reset_window(self):
+        rng = random.Random(5)
+        detector = self.run_detector(stream(300, lambda c: True, rng))
+        r_core = detector.r_core
+        first = detector.blocks[0]
+        self.assertEqual(first.last_cycle, 10 + r_core + 2)
+        self.assertEqual(detector.beats[0][0], first.last_cycle + detector.l_dec)
+        self.assertEqual(detector.beats[1][0], detector.beats[0][0] + 1)
+
+    def test_flip_boundary(self):
+        rng = random.Random(6)
+        detector = self.run_detector(stream(900, lambda c: True, rng))
+        thresholds = [w["threshold"] for w in detector.windows]
+        self.assertGreaterEqual(len(thresholds), 2)
+        for block in detector.blocks[1:]:
+            flips = sum(1 for t in thresholds if block.first_cycle >= t)
+            self.assertEqual(block.bank, flips % 2)
+        for window in detector.windows:
+            self.assertEqual(window["threshold"] - window["last_cycle"], detector.d_upd)
+
+    def test_framing(self):
+        self.assertEqual(model.block_pieces(4), [(10, (0, 32), 0), (11, (0, 32), 32),
+                                                 (12, (0, 16), 64)])
+        self.assertEqual(model.block_pieces(5), [(12, (16, 32), 0), (13, (0, 32), 16),
+                                                 (14, (0, 32), 48)])
+        self.assertEqual([model.block_count(n) for n in (2, 3, 4, 5, 8, 10)], [0, 1, 1, 2, 3, 4])
+
+    def test_no_overwrite_at_any_rate(self):
+        rng = random.Random(7)
+        for pattern in (lambda c: True, lambda c: c % 7 != 3, lambda c: c % 80 < 64):
+            detector = self.run_detector(stream(1200, pattern, rng))
+            self.assertGreater(len(detector.blocks), 100)
+
+    def test_overwrite_is_caught(self):
+        rng = random.Random(7)
+        with self.assertRaises(model.ModelError):
+            self.run_detector(stream(600, lambda c: True, rng), engines=1)
+
+if __name__ == "__main__":
+    unittest.main()
