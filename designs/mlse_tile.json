@@ -40,7 +40,7 @@
   "model": "model/mlse_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/mlse_tile/config.mk", "sdc": ["constraints/mlse_tile.func.sdc"]},
+  "flow": {"config": "flow/mlse_tile/config.tcl", "sdc": ["constraints/mlse_tile.func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -52,7 +52,7 @@
   "model": "model/mlse_model.py",
   "macros": ["mlse_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/mlse_top/config.mk", "sdc": ["constraints/mlse_top.func.sdc"]},
+  "flow": {"config": "flow/mlse_top/config.tcl", "sdc": ["constraints/mlse_top.func.sdc"]},
   "goal": {"figure": "bench_decided_symbols_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
