@@ -80,15 +80,17 @@ R_CORE     4       rising edges of ``clk`` after ``rst_n`` rises at which ``smp_
 L_TXB      6       ``txb_in`` to ``txb_out``
 =========  ======  ==============================================================================
 
+Cycles are counted at the rising edges of ``clk``: a beat taken at the edge that ends cycle ``c`` gives its block's first decision beat in cycle ``c + L_DEC``. A reset that rises between two edges counts from the first edge after it.
+
 Table updates
 -------------
 
-At every window end the estimator writes the next tables into the inactive bank of all tiles and then has the dispatcher flip the active bank and the mode. The flip applies to the first block whose first beat (phase 0 or 2) is taken ``D_UPD`` or more cycles after the last beat of the window's last block. That block and all later ones use the new bank and mode, in every one of their 80 steps, until the next flip. The inactive bank is written only after every block that used it has finished, which the smallest window of 128 blocks guarantees. A core reset restarts with bank 0 active, both banks holding the slicer table of ``SLICER.H0`` and the mode ``CTRL.FORCE_MODE`` if ``CTRL.FORCE_EN`` is set, else full.
+At every window end the estimator writes the next tables into the inactive bank of all tiles and then has the dispatcher flip the active bank and the mode. The flip applies to the first block whose first beat (phase 0 or 2) is taken ``D_UPD`` or more cycles after the last beat of the window's last block. That block and all later ones use the new bank and mode, in every one of their 80 steps, until the next flip. The inactive bank is written only after every block that used it has finished, which the smallest window of 128 blocks guarantees. A core reset restarts with bank 0 active, both banks holding the slicer table of ``SLICER.H0`` and the mode ``CTRL.FORCE_MODE`` if ``CTRL.FORCE_EN`` is set, else full, all taken from the ``clk``-side configuration as it stands when the reset ends.
 
 APB registers
 -------------
 
-The APB port follows AMBA APB with ``apb_ready`` and ``apb_slverr``. Reads complete in the first cycle of the access phase. A write to a configuration register completes once the ``clk`` side has taken the new value, a few cycles of each clock later, and ``apb_ready`` stays low until then. Reads of status registers return a copy that the ``clk`` side refreshes continuously, at most about ten ``pclk`` cycles old. An access to an address outside the map completes at once with ``apb_slverr`` high, has no effect and reads 0.
+The APB port follows AMBA APB with ``apb_ready`` and ``apb_slverr``. Reads complete in the first cycle of the access phase. A write to a configuration register completes once the ``clk`` side has taken the new value, within 12 ``pclk`` cycles of the access phase, and ``apb_ready`` stays low until then. Reads of status registers return a copy that the ``clk`` side refreshes continuously, at most 14 ``pclk`` cycles old. An access to an address outside the map completes at once with ``apb_slverr`` high, has no effect and reads 0.
 
 ========  =============  ======  ===========================================================================
 Offset    Register       Access  Fields (reset value)
