@@ -1,0 +1,54 @@
+include = ["signoff/mlse_tile.limits.toml", "signoff/mlse_tile.power.toml"]
+design = "designs/mlse_tile.json"
+
+[files]
+synth = "build/mlse_tile/1_synth.v"
+def = "build/mlse_tile/final.def"
+gds = "build/mlse_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_tile.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flip-flops and stitches the chains onto the ports that the rtl declares"
+
+# port budgets: about 40% of the period inside the tile on the spine. the transmit bus is registered beside the
+# west edge, so its input has a short path inside and its output the crossing of the whole tile
+[[timing.port]]
+name = ["dsp_*", "cfg_*", "rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.706]
+
+[[timing.port]]
+name = ["res_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.706]
+
+[[timing.port]]
+name = ["txb_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.941]
+
+[[timing.port]]
+name = ["txb_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.294]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
