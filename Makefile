@@ -1,0 +1,128 @@
+include tools/tools.mk
+
+BUILD := build
+SIGNOFF := signoff
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all FORCE synth early validate clean
+
+# platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+corner_lib = $(wildcard $(LIB_DIR)/asap7sc7p5t_$(1)_$(2)_$(3)_nldm_*.lib*)
+
+# lvt and slvt. the rvt buffers model the port drivers of the constraints and are never placed
+corner_libs = $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(call corner_lib,$(group),$(flavour),$(1)))) \
+  $(call corner_lib,INVBUF,RVT,$(1))
+LIB_FILES := $(call corner_libs,SS)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# flip-flops without a scan twin, latches, falling-edge flip-flops, the weakest drives and every rvt cell
+DONT_USE_CELLS := *_R DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*
+
+SIGNAL_LAYERS := M2-M6
+CLOCK_LAYERS := M4-M6
+
+export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS
+export NUM_CORES := $(THREADS)
+
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
+
+# $(1) stamp, $(2) files whose content decides whether a stage runs again, $(3) settings that decide too.
+# the stamp is rewritten only when that content changes, so dates alone never start a stage
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# tile
+TILE := $(BUILD)/mlse_tile
+TILE_JSON := designs/mlse_tile.json
+TILE_RTL := $(call json_list,$(TILE_JSON),files)
+TILE_INC := $(call json_list,$(TILE_JSON),inc)
+TILE_SDC := constraints/mlse_tile.func.sdc constraints/mlse_common.sdc
+TILE_FLOW := flow/common/flow.tcl flow/common/scan.tcl flow/mlse_tile/config.tcl
+TILE_ENV := DESIGN_NAME=mlse_tile RESULTS_DIR=$(TILE) SDC_FILE=constraints/mlse_tile.func.sdc
+TILE_SETTINGS := $(TILE_ENV) $(LIB_FILES) $(LEF_FILES) $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS)
+
+$(eval $(call content_stamp,$(TILE)/1_synth.sum,$(TILE_JSON) $(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTH_RUN) $(TILE_SETTINGS)))
+$(TILE)/1_synth.v: $(TILE)/1_synth.sum
+	@test -n "$(TILE_RTL)" || { echo "$(TILE_JSON) lists no rtl"; exit 1; }
+	$(TILE_ENV) RTL_FILES="$(TILE_RTL)" RTL_INCLUDES="$(TILE_INC)" BLACKBOXES="" $(SYNTH_RUN) > $(TILE)/1_synth.log 2>&1 || { tail -20 $(TILE)/1_synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(TILE)/1_synth.log
+
+# $(1) stage, $(2) script in flow/mlse_tile, $(3) what the stage reads
+define tile_stage
+$(eval $(call content_stamp,$(TILE)/$(1).sum,flow/mlse_tile/$(2).tcl $(3) $(TILE_FLOW) $(TILE_SDC),$(PNR_RUN) $(TILE_SETTINGS)))
+$(TILE)/$(1).odb: $(TILE)/$(1).sum
+	$(TILE_ENV) $$(PNR_RUN) -log $(TILE)/$(1).log flow/mlse_tile/$(2).tcl > /dev/null
+.PHONY: tile-$(2)
+tile-$(2): $(TILE)/$(1).odb
+endef
+
+$(eval $(call tile_stage,2_floorplan,floorplan,$(TILE)/1_synth.v))
+$(eval $(call tile_stage,3_pins,pins,$(TILE)/2_floorplan.odb))
+$(eval $(call tile_stage,4_pdn,pdn,$(TILE)/3_pins.odb))
+$(eval $(call tile_stage,5_scan,scan,$(TILE)/4_pdn.odb))
+$(eval $(call tile_stage,6_gplace,gplace,$(TILE)/5_scan.odb))
+$(eval $(call tile_stage,7_stitch,stitch,$(TILE)/6_gplace.odb))
+$(eval $(call tile_stage,8_placed,place,$(TILE)/7_stitch.odb))
+
+.PHONY: tile-synth tile-views tile-report tile-image tile-early tile-equiv
+tile-synth: $(TILE)/1_synth.v
+
+# abstract and timing views for the top, from the placed tile until the tile is routed, one corner a session
+TILE_VIEWS := $(TILE)/mlse_tile.lef $(foreach view,slow typical fast,$(TILE)/mlse_tile_$(view).lib)
+tile-views: $(TILE_VIEWS)
+$(TILE_VIEWS) &: $(TILE)/8_placed.odb flow/mlse_tile/views.tcl
+	$(TILE_ENV) VIEW=slow $(PNR_RUN) -log $(TILE)/views_slow.log flow/mlse_tile/views.tcl > /dev/null
+	$(TILE_ENV) VIEW=typical LIB_FILES="$(call corner_libs,TT)" $(PNR_RUN) -log $(TILE)/views_typical.log flow/mlse_tile/views.tcl > /dev/null
+	$(TILE_ENV) VIEW=fast LIB_FILES="$(call corner_libs,FF)" $(PNR_RUN) -log $(TILE)/views_fast.log flow/mlse_tile/views.tcl > /dev/null
+
+tile-report: $(TILE)/8_placed.odb
+	$(TILE_ENV) $(PNR_RUN) -log $(TILE)/report.log flow/mlse_tile/report.tcl > /dev/null
+	@cat $(TILE)/reports/placed_cells.txt $(TILE)/reports/placed_wns.txt $(TILE)/reports/placed_tns.txt
+
+tile-image: $(TILE)/8_placed.odb
+	IMAGE_DEF=$(TILE)/8_placed.def IMAGE_FILE=$(TILE)/8_placed.png IMAGE_RESOLUTION=0.15 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(TILE)/image.log 2>&1
+
+tile-early: $(TILE)/8_placed.odb
+	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE)/8_placed.def --out $(BUILD)/flow/so_tile_early
+
+tile-equiv: $(TILE)/8_placed.odb
+	DESIGN_NAME=mlse_tile RTL_FILES="$(TILE_RTL)" RTL_INCLUDES="$(TILE_INC)" SCAN_OUTPUTS=scan_out \
+	  RESET="rst_n: 0, test_mode: 0" RESET_CYCLES=8 $(EQUIV_RUN) $(TILE)/8_placed.v $(TILE)/stages $(BUILD)/flow/equiv_tile
+
+# top: its own layout rules, and the constraints check on its synthesized netlist
+-include flow/mlse_top/rules.mk
+TOP_BUILD ?= $(BUILD)/mlse_top
+
+.PHONY: top-early
+top-early: $(TOP_BUILD)/1_synth.v
+	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP_BUILD)/1_synth.v --out $(BUILD)/flow/so_top_early
+
+# all levels
+all: tile-place tile-views
+synth: tile-synth top-synth
+early: tile-early top-early
+
+# landing checks: the specification's lock, the design files and the bench at both levels, the tile's flow
+# through placement, its equivalence with the rtl, and the early sign-off of the placed tile and the top's netlist
+.PHONY: ci
+ci: tools-check
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench
+	$(MAKE) tile-place tile-equiv tile-early top-early
+
+validate:
+	$(SIGNOFF) validate signoff/mlse_tile.toml
+	$(SIGNOFF) validate signoff/mlse_top.toml
+
+clean:
+	rm -rf $(TILE) $(TOP_BUILD) $(BUILD)/flow
