@@ -31,11 +31,11 @@ apb_ready          out    1      APB ready
 apb_slverr         out    1      APB error, high for an address outside the register map
 scan_en            in     1      scan shift enable
 test_mode          in     1      test mode: APB logic on ``clk``, reset synchronisers released
-scan_in            in     336    scan chain inputs
-scan_out           out    336    scan chain outputs
+scan_in            in     340    scan chain inputs
+scan_out           out    340    scan chain outputs
 =================  =====  =====  ===========================================================
 
-Scan chain ``40t + i`` (``i`` from 0 to 39) is chain ``i`` of tile ``t``, and chains 320 to 335 are the top's own. The chains exist only after scan insertion. In the RTL ``scan_out`` is driven low.
+Scan chain ``40t + i`` (``i`` from 0 to 39) is chain ``i`` of tile ``t``, and chains 320 to 339 are the top's own. The chains exist only after scan insertion. In the RTL ``scan_out`` is driven low.
 
 Samples and framing
 -------------------

@@ -6,7 +6,7 @@ package mlse_pkg;
   localparam int ENGINES = 4;
   localparam int TILES = 8;
   localparam int TILE_CHAINS = 40;
-  localparam int TOP_CHAINS = 16;
+  localparam int TOP_CHAINS = 20;
   localparam int LANES = 32;
   localparam int SAMPLE_BITS = 6;
   localparam int BEAT_BITS = LANES * SAMPLE_BITS;

@@ -21,11 +21,11 @@ module mlse_top
   output logic         apb_slverr,
   input  logic         scan_en,
   input  logic         test_mode,
-  // inputs 335 to 320 reach the top chains only after stitching
+  // inputs 339 to 320 reach the top chains only after stitching
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [335:0] scan_in,
+  input  logic [339:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [335:0] scan_out
+  output logic [339:0] scan_out
 );
 
   // spine buses
@@ -433,7 +433,7 @@ module mlse_top
   end
 
   // top chains are stitched in the layout flow
-  assign scan_out[335:320] = '0;
+  assign scan_out[339:320] = '0;
 
   // south row, west to east
   mlse_tile u_tile0 (

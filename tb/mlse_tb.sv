@@ -30,8 +30,8 @@ module mlse_tb;
   logic         apb_slverr;
   logic         scan_en = 1'b0;
   logic         test_mode = 1'b0;
-  logic [335:0] scan_in = '0;
-  logic [335:0] scan_out;
+  logic [339:0] scan_in = '0;
+  logic [339:0] scan_out;
 
   mlse_top dut (
     .clk        (clk),
@@ -89,10 +89,20 @@ module mlse_tb;
   endfunction
 
   // clocks
+  bit clock_hold = 1'b0;
+  bit clock_stopped = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.176;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+      if (!clk && clock_hold) begin
+        clock_stopped = 1'b1;
+        wait (!clock_hold);
+        clock_stopped = 1'b0;
+      end
+    end
   end
 
   initial begin
@@ -212,11 +222,17 @@ module mlse_tb;
   // apb master
   bit aligned = 1'b0;
 
+  // with hold > 0, clk stays low from before the setup phase until hold pclk cycles of the
+  // access phase have passed. no clk edge can take the value, so the write must not complete
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
-                        input bit cut, output logic [31:0] rdata, output logic slverr,
-                        output bit completed);
+                        input bit cut, input int hold, output logic [31:0] rdata,
+                        output logic slverr, output bit completed);
     int waited;
 
+    if (hold > 0) begin
+      clock_hold = 1'b1;
+      wait (clock_stopped);
+    end
     if (!aligned)
       @(negedge pclk);
     aligned = 1'b0;
@@ -232,18 +248,23 @@ module mlse_tb;
     forever begin
       #(PCLK_NS / 2.0 - 1.0);
       if (apb_ready === 1'b1) begin
+        if (clock_stopped)
+          fail($sformatf("APB write to %h completes while clk is stopped", addr));
         completed = 1'b1;
         break;
       end
       if (cut)
         break;
       waited++;
+      if (waited >= hold)
+        clock_hold = 1'b0;
       if (waited > APB_TIMEOUT) begin
         fail($sformatf("APB access to %h never completes", addr));
         break;
       end
       @(negedge pclk);
     end
+    clock_hold = 1'b0;
     rdata = apb_rdata;
     slverr = apb_slverr;
     @(negedge pclk);
@@ -303,22 +324,22 @@ module mlse_tb;
         end
         case (kind)
           0: begin
-            access(1'b0, addr, 32'h0, 1'b0, rdata, slverr, completed);
+            access(1'b0, addr, 32'h0, 1'b0, 0, rdata, slverr, completed);
             if (completed && ((rdata ^ want) & mask) != 0)
               fail($sformatf("APB read of %h gives %h, expected %h under mask %h",
                              addr, rdata, want, mask));
             if (completed && slverr !== err)
               fail($sformatf("APB read of %h has apb_slverr %b", addr, slverr));
           end
-          1: begin
-            access(1'b1, addr, wdata, 1'b0, rdata, slverr, completed);
+          1, 4: begin
+            access(1'b1, addr, wdata, 1'b0, (kind == 4) ? length : 0, rdata, slverr, completed);
             if (completed && slverr !== err)
               fail($sformatf("APB write of %h has apb_slverr %b", addr, slverr));
           end
           2:
             apb_reset(length);
           3: begin
-            access(1'b1, addr, wdata, 1'b1, rdata, slverr, completed);
+            access(1'b1, addr, wdata, 1'b1, 0, rdata, slverr, completed);
             if (completed)
               $display("note: the write to %h completed before the APB reset cut it", addr);
             apb_reset(length);

@@ -26,7 +26,7 @@ module xcheck_tb;
   logic [31:0]  apb_rdata;
   logic         apb_ready;
   logic         apb_slverr;
-  logic [335:0] scan_out;
+  logic [339:0] scan_out;
 
   mlse_top dut (
     .clk        (clk),
