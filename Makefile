@@ -115,10 +115,16 @@ early: tile-early top-early
 # landing checks: the specification's lock, the design files and the bench at both levels, the tile's flow
 # through placement, its equivalence with the rtl, and the early sign-off of the placed tile and the top's netlist
 .PHONY: ci
+# mutants are drawn over every module at the top, whose bench drives all of them
 ci: tools-check
-	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench
+	python3 model/test_model.py
+	tests/xcheck.sh
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/mlse_top
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench --out $(BUILD)/ci/mlse_tile
 	$(MAKE) tile-place tile-equiv tile-early top-early
+	python3 scripts/check_floorplan.py tile $(TILE)/8_placed.def --netlist $(TILE)/8_placed.v \
+	  --lef $(LEF_FILES) --signal-layers $(SIGNAL_LAYERS) --config flow/mlse_tile/config.tcl
+	python3 scripts/slvt_share.py $(TILE)/8_placed.v
 
 validate:
 	$(SIGNOFF) validate signoff/mlse_tile.toml
