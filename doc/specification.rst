@@ -57,3 +57,19 @@ Power
 The supply enters only from a 50 um bump array over the block, VDD and VSS alternating. The drop limit is 3% of the supply at 1.25 times the peak workload's power. Static drop is linear in current, so at the workload's own power the two levels share 3% / 1.25 = 2.4%: the tile is given 0.6% and the top 1.8%. The tile's own analysis is fed where the top's M7 straps cross its M6 supply pins, and the top's analysis at the bumps, so that every segment of the grid is counted at one level. The floorplan chapter derives the grid.
 
 The peak workload is full mode in every engine on random samples at the full input rate, with every transmit-bus bit toggling each cycle. It is the testbench's workload run, and each tile's power comes from that run.
+
+Port budgets of the tile
+------------------------
+
+The tile's port budgets follow from the top's. Every tile input and output is registered inside the tile, and the top registers both ends of each spine path in its own spine stages. A spine path runs from a register of the top, along the spine and up to a tile pin, and then to a register near the tile's spine edge. The longer part is the top's, so the top is given 60% of the period and the tile 40%.
+
+=============================================  ===============  ===============  =============================================
+Ports                                          Input delay      Output delay     Reason
+=============================================  ===============  ===============  =============================================
+``dsp_*``, ``cfg_*``, ``rst_n``, ``scan_en``,  706 ps           706 ps           60% of 1,176 ps outside the tile
+``scan_in*``, ``res_*``, ``scan_out*``
+``txb_in``                                     941 ps                            the crossing of the tile before and the channel
+``txb_out``                                                     294 ps           the channel and the next tile's west column
+=============================================  ===============  ===============  =============================================
+
+The transmit bus crosses a row with one register stage a tile. The registers of a tile stand in a column beside its west edge, so a stage runs from that column across the whole tile (about 125 um on M4 and M6), through a channel of at most 10 um, and into the next tile's column. Inside the source tile it may take 1,176 - 294 = 882 ps, outside it 294 ps, of which the receiving tile's share from its west pins to its column is 1,176 - 941 = 235 ps. The two budgets add up to one period at every tile boundary. Every budget counts from the mean arrival of the clock at the registers, and the setup uncertainty of 28 ps and the 5% derates come on top of each.
