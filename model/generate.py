@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import math
 import pathlib
 import random
@@ -25,7 +26,7 @@ WRITE_TIME = pclks(12)
 WRITE_LANDS = pclks(1)
 STALE = pclks(14)
 
-READ, WRITE, APB_RESET, CUT_WRITE = range(4)
+READ, WRITE, APB_RESET, CUT_WRITE, HELD_WRITE = range(5)
 
 ENGINES, LATENCY = model.read_interface()
 R_CORE = LATENCY["R_CORE"]
@@ -40,6 +41,7 @@ class Channel:
         self.taps = taps
         self.noise = noise
         self.kind = kind
+        self.swing = 31
         self.history = [rng.randrange(4) for _ in range(3)]
 
     def beat(self):
@@ -51,6 +53,10 @@ class Channel:
             symbols.append(symbol)
             if self.kind == "zero":
                 samples.append(0)
+            elif self.kind == "alternating":
+                samples.append(self.swing if len(samples) % 2 == 0 else -1 - self.swing)
+            elif self.kind == "random_rails":
+                samples.append(self.rng.choice((31, -32)))
             elif self.kind == "uniform":
                 samples.append(self.rng.randrange(-32, 32))
             else:
@@ -168,6 +174,15 @@ class Run:
         self.ops.append([at, self.apb_high, WRITE, addr, value, 0, 0, err, 0, None])
         self.land(addr, value, start_low + WRITE_LANDS, self.apb_high)
 
+    def write_held(self, name, value, hold, at=0):
+        """A write whose access phase starts with clk stopped, for hold pclk cycles."""
+        addr = ADDR[name]
+
+        # clk stands still, so the next operation may start in the same clk cycle
+        start_low, _start_high = self.schedule(at, 0, WRITE_TIME)
+        self.ops.append([at, self.apb_high, HELD_WRITE, addr, value, 0, 0, 0, hold, None])
+        self.land(addr, value, start_low, self.apb_high)
+
     def land(self, addr, value, low, high):
         for name, address in ADDR.items():
             if address == addr & 0xFFC:
@@ -258,8 +273,8 @@ class Run:
     def errors(self, block):
         return sum(d != s for d, s in zip(block.decisions, self.sent(block)))
 
-    def write_files(self):
-        folder = CASES / self.name
+    def write_files(self, cases=CASES):
+        folder = cases / self.name
         folder.mkdir(parents=True, exist_ok=True)
         header = f"// {WRITER} wrote this file for the run {self.name}\n"
 
@@ -307,16 +322,18 @@ def startup(run, writes, reads=()):
 
 def workload():
     run = Run("workload", 1, "Full mode forced in all engines on random samples at full rate, "
-              "every transmit-bus bit toggling. Prints both figures.")
+              "every transmit-bus bit toggling, in two windows of 512 blocks. Prints both figures.")
     run.channel = Channel(run.rng, kind="uniform")
-    run.log2 = 7
-    startup(run, [("CTRL", 0x0706)], ["CTRL"])
+
+    # windows of 512 blocks take the lag-0 accumulator past bit 20
+    run.log2 = 9
+    startup(run, [("CTRL", 0x0906)], ["CTRL"])
     run.traffic(200)
     run.toggle = 1
     run.traffic(200)
     run.figure = 1
     figure_start = run.now
-    run.until_block(run.window_block(8), extra=160)
+    run.until_block(run.window_block(2), extra=160)
     run.traffic(-(run.now - figure_start) % 5)
     run.figure = 0
     run.quiet_reads(["TAPS", "TAIL_ENERGY", "WINDOWS", "STATUS"])
@@ -340,10 +357,34 @@ def forced(name, seed, mode, taps, noise, log2, bursts=None, unlisted=0, summary
 
 
 def mode_full():
-    return forced("mode_full", 2, 3, (32, 16, 8, 0), 0.7, 8,
-                  summary="Full mode forced, as mode code 3, on the channel h = 8, 4, 2 LSB with "
-                  "noise, at full rate and the default window of 256 blocks. The tables adapt "
-                  "although the mode never changes.")
+    run = Run("mode_full", 2, "Full mode forced, as mode code 3, in windows of 128 blocks, each "
+              "followed by a pause of D_UPD cycles so that every block runs on the tables of "
+              "the window before. Two windows of the channel h = 6, 2, 6, 1 LSB with noise, "
+              "whose second post-cursor is as large as its main one, let the tables adapt. "
+              "Samples alternating between 24 and -25 then drive the estimates to about "
+              "15, -15, 14, -14 LSB, samples at a random rail on those tables make the four "
+              "predecessors of a state compete in every order and carry the warm-up into the "
+              "decisions, and random samples bring the estimates back to a slicer. This "
+              "sequence of three windows runs two and a half times. The mode never changes.")
+    run.channel = Channel(run.rng, taps=(24, 8, 24, 4), noise=1.2)
+    run.channel.swing = 24
+    run.log2 = 7
+    startup(run, [("CTRL", 0x0707)], ["CTRL"])
+    kinds = ["isi", "isi"] + ["alternating", "random_rails", "uniform"] * 2 + \
+        ["alternating", "random_rails"]
+    for window, kind in enumerate(kinds, 1):
+        run.channel.kind = kind
+        last = run.until_block(run.window_block(window))
+
+        # every block of the next window takes the tables of this one
+        run.idle(last + D_UPD + 2 - run.now)
+        if window in (2, 3):
+            run.read("TAPS", at=last + D_UPD + STALE + 8)
+            run.read("STATUS")
+    run.traffic(160)
+    run.quiet_reads(["TAPS", "TAIL_ENERGY", "WINDOWS", "STATUS"])
+    run.traffic(120)
+    return run
 
 
 def mode_reduced():
@@ -401,7 +442,9 @@ def check_hysteresis(run):
 def config_writes():
     run = Run("config_writes", 6, "Forced-mode and threshold writes in mid-traffic on a clean "
               "channel. Decisions must equal the sent symbols whichever window end takes a "
-              "write, and STATUS.MODE must show the new mode by the second window end.")
+              "write, and STATUS.MODE must show the new mode by the second window end. A last "
+              "write starts with clk stopped for 16 pclk cycles and must not complete before "
+              "clk runs again.")
     run.channel = Channel(run.rng, taps=(32, 0, 0, 0), noise=0.0)
     run.log2 = 7
     startup(run, [("CTRL", 0x0700)])
@@ -436,6 +479,11 @@ def config_writes():
     run.write("TAIL_TH", 0x0000, at=run.now)
     next_window(extra=160)
     run.quiet_reads(["STATUS", "TAPS", "TAIL_ENERGY", "TAIL_TH"])
+
+    # no clk edge, no completion
+    run.write_held("TAIL_TH", 0x1234, 16, at=run.now)
+    run.read("TAIL_TH")
+    run.idle(run.apb_high - run.now + 8)
     run.checks.append(Run.check_clean)
     return run
 
@@ -621,7 +669,8 @@ def readme(runs):
             f"Every file in this folder was written by ``{WRITER}`` from the reference model "
             "``model/mlse_model.py``, which follows the chapters on the interface and the "
             "detection algorithm. Run ``python3 model/generate.py`` from the repository root "
-            "to write them again. The output is the same on every run.\n\n",
+            "to write them again. The output is the same on every run, and "
+            "``tests/check_vectors.sh`` fails when this folder differs from it.\n\n",
             "Each run folder holds four files, read by the testbench with the run's name "
             "given as ``+test=NAME``.\n\n",
             table_rst(["File", "Contents"], [
@@ -631,9 +680,10 @@ def readme(runs):
                 ("dec.hex", "expected decision beats, the cycle in bits 95 to 64 and "
                  "``dec_data`` below, ended by cycle ffffffff"),
                 ("apb.txt", "APB operations: earliest start cycle, deadline cycle, kind (0 "
-                 "read, 1 write, 2 APB reset, 3 write cut by an APB reset), address, write "
+                 "read, 1 write, 2 APB reset, 3 write cut by an APB reset, 4 write with ``clk`` "
+                 "stopped), address, write "
                  "data, expected read data, mask of settled bits, expected ``apb_slverr`` and "
-                 "the reset length in ``pclk`` cycles"),
+                 "the length of the reset or of the clock stop in ``pclk`` cycles"),
                 ("run.txt", "number of cycles and the transmit-bus delay"),
             ]), "\n",
             "Cycle n is the ``clk`` period that ends with the n-th rising edge from the start. "
@@ -660,19 +710,28 @@ def readme(runs):
     return "".join(text)
 
 
-def main(names):
+def main(arguments):
+    parser = argparse.ArgumentParser(description="Write the testbench vectors from the model.")
+    parser.add_argument("names", nargs="*", help="runs to write, all by default")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder of the runs")
+    options = parser.parse_args(arguments)
+    names = options.names
+    unknown = set(names) - {f.__name__ for f in RUNS}
+    if unknown:
+        parser.error(f"no run named {', '.join(sorted(unknown))}")
+
     chosen = [f for f in RUNS if not names or f.__name__ in names]
     runs = []
     for make in chosen:
         run = make().build()
         for check in run.checks:
             check(run)
-        run.write_files()
+        run.write_files(options.out)
         runs.append(run)
         print(f"{run.name}: {len(run.cycles)} cycles, {len(run.beats)} decision beats, "
               f"{len(run.detector.windows)} windows")
     if not names:
-        (CASES / "README.rst").write_text(readme(runs))
+        (options.out / "README.rst").write_text(readme(runs))
 
 
 if __name__ == "__main__":

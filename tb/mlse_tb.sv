@@ -222,8 +222,9 @@ module mlse_tb;
   // apb master
   bit aligned = 1'b0;
 
-  // with hold > 0, clk stays low from before the setup phase until hold pclk cycles of the
-  // access phase have passed. no clk edge can take the value, so the write must not complete
+  // with hold > 0, clk is stopped low before the setup phase and restarted after hold pclk
+  // cycles of the access phase. no clk edge can take the value meanwhile, so a write that
+  // completes then has not reached the clk side
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                         input bit cut, input int hold, output logic [31:0] rdata,
                         output logic slverr, output bit completed);
