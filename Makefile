@@ -56,11 +56,11 @@ $(TILE)/1_synth.v: $(TILE)/1_synth.sum
 	$(TILE_ENV) RTL_FILES="$(TILE_RTL)" RTL_INCLUDES="$(TILE_INC)" BLACKBOXES="" $(SYNTH_RUN) > $(TILE)/1_synth.log 2>&1 || { tail -20 $(TILE)/1_synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(TILE)/1_synth.log
 
-# $(1) stage, $(2) script in flow/mlse_tile, $(3) what the stage reads
+# $(1) stage, $(2) script in flow/mlse_tile, $(3) what the stage reads, $(4) settings of the stage's own
 define tile_stage
-$(eval $(call content_stamp,$(TILE)/$(1).sum,flow/mlse_tile/$(2).tcl $(3) $(TILE_FLOW) $(TILE_SDC),$(PNR_RUN) $(TILE_SETTINGS)))
+$(eval $(call content_stamp,$(TILE)/$(1).sum,flow/mlse_tile/$(2).tcl $(3) $(TILE_FLOW) $(TILE_SDC),$(strip $(PNR_RUN) $(TILE_SETTINGS) $(4))))
 $(TILE)/$(1).odb: $(TILE)/$(1).sum
-	$(TILE_ENV) $$(PNR_RUN) -log $(TILE)/$(1).log flow/mlse_tile/$(2).tcl > /dev/null
+	$(TILE_ENV) $(4) $$(PNR_RUN) -log $(TILE)/$(1).log flow/mlse_tile/$(2).tcl > /dev/null
 .PHONY: tile-$(2)
 tile-$(2): $(TILE)/$(1).odb
 endef
@@ -73,13 +73,33 @@ $(eval $(call tile_stage,6_gplace,gplace,$(TILE)/5_scan.odb))
 $(eval $(call tile_stage,7_stitch,stitch,$(TILE)/6_gplace.odb))
 $(eval $(call tile_stage,8_placed,place,$(TILE)/7_stitch.odb))
 
-.PHONY: tile-synth tile-views tile-report tile-image tile-early tile-equiv
+# behind the clock tree every stage repairs and reports the slow and the fast corner together
+TILE_CLOCKED := FAST_LIB_FILES="$(call corner_libs,FF)" PNR_HOOKS=$(PNR_HOOKS)
+TILE_CLOCKED_FLOW := flow/common/corners.tcl $(PNR_HOOKS)
+$(eval $(call tile_stage,9_cts,cts,$(TILE)/8_placed.odb $(TILE_CLOCKED_FLOW),$(TILE_CLOCKED)))
+$(eval $(call tile_stage,10_groute,groute,$(TILE)/9_cts.odb $(TILE_CLOCKED_FLOW),$(TILE_CLOCKED)))
+$(eval $(call tile_stage,11_route,route,$(TILE)/10_groute.odb $(TILE_CLOCKED_FLOW),$(TILE_CLOCKED)))
+$(eval $(call tile_stage,12_final,final,$(TILE)/11_route.odb $(TILE_CLOCKED_FLOW),$(TILE_CLOCKED)))
+
+# the kit's cell layouts merged into the routed tile, streamed with the platform's layer map. The technology
+# file names the LEF files relative to the folder of the DEF, which the stream would otherwise lose its vias to
+TILE_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+.PHONY: tile-gds
+tile-gds: $(TILE)/final.gds
+$(TILE)/final.gds: $(TILE)/12_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TILE)/klayout.lyt --lef-files $(LEF_FILES) --reference-dir $(TILE)
+	klayout -zz -rd design_name=mlse_tile -rd in_def=$(TILE)/12_final.def -rd in_files="$(TILE_GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; exit 1; }
+
+.PHONY: tile-synth tile-views tile-report tile-image tile-route-image tile-checks tile-signoff tile-early tile-equiv
 tile-synth: $(TILE)/1_synth.v
 
-# abstract and timing views for the top, from the placed tile until the tile is routed, one corner a session
+# abstract and timing views for the top from the routed tile, one corner a session
 TILE_VIEWS := $(TILE)/mlse_tile.lef $(foreach view,slow typical fast,$(TILE)/mlse_tile_$(view).lib)
 tile-views: $(TILE_VIEWS)
-$(TILE_VIEWS) &: $(TILE)/8_placed.odb flow/mlse_tile/views.tcl
+$(TILE_VIEWS) &: $(TILE)/12_final.odb flow/mlse_tile/views.tcl
 	$(TILE_ENV) VIEW=slow $(PNR_RUN) -log $(TILE)/views_slow.log flow/mlse_tile/views.tcl > /dev/null
 	$(TILE_ENV) VIEW=typical LIB_FILES="$(call corner_libs,TT)" $(PNR_RUN) -log $(TILE)/views_typical.log flow/mlse_tile/views.tcl > /dev/null
 	$(TILE_ENV) VIEW=fast LIB_FILES="$(call corner_libs,FF)" $(PNR_RUN) -log $(TILE)/views_fast.log flow/mlse_tile/views.tcl > /dev/null
@@ -91,6 +111,20 @@ tile-report: $(TILE)/8_placed.odb
 tile-image: $(TILE)/8_placed.odb
 	IMAGE_DEF=$(TILE)/8_placed.def IMAGE_FILE=$(TILE)/8_placed.png IMAGE_RESOLUTION=0.15 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(TILE)/image.log 2>&1
+
+tile-route-image: $(TILE)/12_final.odb
+	IMAGE_DEF=$(TILE)/12_final.def IMAGE_FILE=$(TILE)/12_final.png IMAGE_RESOLUTION=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(TILE)/image.log 2>&1
+
+# utilisation, chains and layers of the routed tile, and its share of slvt cells
+tile-checks: $(TILE)/12_final.odb
+	python3 scripts/check_floorplan.py tile $(TILE)/12_final.def --netlist $(TILE)/12_final.v --stage final \
+	  --lef $(LEF_FILES) --signal-layers $(SIGNAL_LAYERS) --config flow/mlse_tile/config.tcl
+	python3 scripts/slvt_share.py $(TILE)/12_final.v
+
+# the whole sign-off of the routed tile, which takes a while
+tile-signoff: $(TILE)/12_final.odb $(TILE)/final.gds $(TILE_VIEWS)
+	$(SIGNOFF) run signoff/mlse_tile.toml --out $(BUILD)/signoff_tile
 
 tile-early: $(TILE)/8_placed.odb
 	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE)/8_placed.def --out $(BUILD)/flow/so_tile_early
@@ -108,7 +142,7 @@ top-early: $(TOP_BUILD)/1_synth.v
 	$(SIGNOFF) run signoff/mlse_top.toml --early $(TOP_BUILD)/1_synth.v --out $(BUILD)/flow/so_top_early
 
 # all levels
-all: tile-place tile-views
+all: tile-gds tile-views
 synth: tile-synth top-synth
 early: tile-early top-early
 
@@ -118,6 +152,7 @@ early: tile-early top-early
 # mutants are drawn over every module at the top, whose bench drives all of them
 ci: tools-check
 	python3 model/test_model.py
+	tests/check_vectors.sh
 	tests/xcheck.sh
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/mlse_top
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench --out $(BUILD)/ci/mlse_tile

@@ -90,7 +90,7 @@ At every window end the estimator writes the next tables into the inactive bank 
 APB registers
 -------------
 
-The APB port follows AMBA APB with ``apb_ready`` and ``apb_slverr``. Reads complete in the first cycle of the access phase. A write to a configuration register completes once the ``clk`` side has taken the new value, within 12 ``pclk`` cycles of the access phase, and ``apb_ready`` stays low until then. Reads of status registers return a copy that the ``clk`` side refreshes continuously, at most 14 ``pclk`` cycles old. An access to an address outside the map completes at once with ``apb_slverr`` high, has no effect and reads 0.
+The APB port follows AMBA APB with ``apb_ready`` and ``apb_slverr``. Reads complete in the first cycle of the access phase. A write to a configuration register completes once the ``clk`` side has taken the new value, within 12 ``pclk`` cycles of the access phase, and ``apb_ready`` stays low until then. A write never completes while ``clk`` is stopped. Reads of status registers return a copy that the ``clk`` side refreshes continuously, at most 14 ``pclk`` cycles old. An access to an address outside the map completes at once with ``apb_slverr`` high, has no effect and reads 0.
 
 ========  =============  ======  ===========================================================================
 Offset    Register       Access  Fields (reset value)

@@ -249,10 +249,21 @@ module mlse_engine
   assign res_sum = sums;
 
 `ifndef SYNTHESIS
+  // checks start once the reset has acted, since the power-up state is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a write takes effect at the end of its cycle, so it may land on the
   // position that the running block reads in that cycle but on no later one
   always_ff @(posedge clk) begin
-    if (rst_n && running) begin
+    if (reset_seen && rst_n && running) begin
       for (int index = 0; index < SEGMENTS; index++) begin
         assert (!(segment_write[index] && (count < 7'(SEGMENT_SAMPLES * index + SEGMENT_SAMPLES - 1))))
           else $error("buffer segment %0d written at read position %0d", index, count);

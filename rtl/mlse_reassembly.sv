@@ -32,8 +32,19 @@ module mlse_reassembly
   end
 
 `ifndef SYNTHESIS
+  // checks start once the reset has acted, since the power-up state is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // two blocks never complete less than two beats apart
-  result_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  result_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(result_valid && second_half_pending));
 `endif
 

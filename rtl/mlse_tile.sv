@@ -239,9 +239,20 @@ module mlse_tile
   end
 
 `ifndef SYNTHESIS
+  // checks start once the reset has acted, since the power-up state is arbitrary
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!tile_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // dispatch rules
   always_ff @(posedge clk) begin
-    if (tile_rst_n && beat_valid) begin
+    if (reset_seen && tile_rst_n && beat_valid) begin
       assert (beat_phase < PHASE_BITS'(PHASES))
         else $error("beat phase %0d", beat_phase);
       assert ($onehot0(beat_main) && $onehot0(beat_other))
