@@ -21,49 +21,49 @@ First review
      - high
      - The estimator rewrites the inactive bank and flips at every window end. A core reset loads both banks with the slicer table of ``SLICER.H0``.
      - bench run with a forced mode on an ISI channel, decisions against the model after adaptation; core reset during a table rewrite
-     - open
+     - run: bench runs mode_full and core_reset pass
    * - DR-2
      - A reduced-mode ACS with two compare levels in series needs about 1,480 ps at SS against 1,176 ps.
      - high
      - Every mode selects in one comparator level. Reduced mode forms all 28 pairwise compares of its eight candidates at once and derives winners and kept states by logic.
      - synthesis and placement of the ACS alone at SS in each mode; placed tile timing within 5% of the period
-     - open
+     - run: ACS unit (acs_unit) and placed tile tile-2, WNS 0
    * - DR-3
      - The ``clk``-side configuration followed neither reset alone, and writes during a core reset were never acknowledged.
      - high
      - The ``clk``-side copy and the ``clk`` half of each handshake are reset by ``presetn`` synchronised into ``clk``. A core reset keeps the configuration.
      - bench runs of each reset alone in mid-traffic, APB reset during a write, writes during a core reset, and an access in the first cycle after each reset
-     - open
+     - run: bench runs core_reset, apb_reset, config_writes pass
    * - DR-4
      - With overlapping blocks at 4 engines, a new block's beat overwrote unread positions of the running block.
      - high
      - With the framing of R2-1 an engine's next block arrives at least 78 beats after its current one was complete, so no write can meet an unread position at 4 to 6 engines. An assertion in every engine checks every buffer write.
      - the engine's buffer assertion in every bench run
-     - open
+     - run: the assertion holds in all bench runs
    * - DR-5
      - Correlation sums read samples from buffer positions already refilled by the next block.
      - medium
      - A delay line carries each sample to the sums.
      - full-rate bench run, TAPS and TAIL_ENERGY against the model
-     - open
+     - run: bench runs workload and mode_full pass
    * - DR-6
      - Block 0 warmed up on flip-flops that were never written.
      - medium
      - With the framing of R2-1 every block, block 0 included, carries its own eight warm-up samples, so no position is read before it is written.
      - four-state simulation after reset; first block after each reset against the model; gate-level runs from random starts
-     - open
+     - partly run: four-state check and core_reset pass; gate-level runs not yet
    * - DR-7
      - Clock gates were closed during the synchronous reset, so gated registers never saw their reset.
      - medium
      - Every functional clock gate is open while its reset is asserted.
      - four-state simulation after reset; gate-level runs from random starts and from all ones
-     - open
+     - partly run: four-state check passes; gate-level runs not yet
    * - DR-8
      - Sizing ``ENGINES`` by cell count could pick 4 engines, which overran at full rate with overlapping blocks.
      - high
      - The sizing rule stays. With the framing of R2-1, 4 engines also take the full input rate without overrun, so the rule can pick any size from 4 to 6.
      - first synthesis count and the ``ENGINES`` choice in the run records; workload run
-     - open
+     - run: sizing record, workload run at 25.6 symbols a cycle
    * - DR-9
      - Tile scan wires along the spine filled about 93% of its tracks.
      - medium
@@ -107,10 +107,10 @@ Second review
      - high
      - When a window's ``h0`` is below ``SLICER.H0_MIN``, its estimates are discarded and the slicer table is written instead, and ``STATUS.FALLBACK`` is set.
      - bench run with a muted window followed by normal traffic
-     - open
+     - run: bench run muted passes
    * - R2-3
      - A reset synchroniser asserts asynchronously, so logic that uses its output as a synchronous reset could see the assertion inside its setup window, and running neighbours could read a mix of old and cleared state.
      - medium
      - Each reset synchroniser is followed by two more flip-flops of the destination clock, and only their output serves as reset and clock-gate override, so both edges are synchronous and timed.
      - the reset crossing in sign-off's crossing check; bench runs of each reset alone in mid-traffic
-     - open
+     - partly run: bench reset runs pass; crossing check not yet
