@@ -1,9 +1,9 @@
 Floorplan
 =========
 
-``mlse_top`` is one rectangle with eight ``mlse_tile`` blocks in two rows of four. The south row holds ``u_tile0`` to ``u_tile3`` in orientation R0 and the north row ``u_tile4`` to ``u_tile7`` in MX, each row from west to east, so that the spine-facing edge of every tile looks at the spine between the rows. The framer, dispatcher, reassembly, tail estimator and APB registers sit at the centre of the spine, and the spine pipeline registers between them and the tiles. A narrow column at the west edge holds the transmit-bus entry registers of each row, and one at the east edge the exit registers. Every size below follows from the tile's outline, which the top's floorplan reads from the tile's abstract, so the same scripts serve whatever outline the tile reaches.
+``mlse_top`` is one rectangle with eight ``mlse_tile`` blocks in two rows of four. The south row holds ``u_tile0`` to ``u_tile3`` in orientation R0 and the north row ``u_tile4`` to ``u_tile7`` in MX, each row from west to east, so that the spine-facing edge of every tile looks at the spine between the rows. The spine holds the registers of the dispatch and result trees, each at the tile pins it serves, and the framer, dispatcher, reassembly, tail estimator and APB registers between the two inner columns. A narrow column at the west edge holds the transmit-bus entry registers of each row, and one at the east edge the exit registers. Every size below follows from the tile's outline, which the top's floorplan reads from the tile's abstract, so the same scripts serve whatever outline the tile reaches.
 
-The figures in this chapter come from the top's placement run in ``build/mlse_top`` on the tile abstract written from the tile's placed database (tile outline 140.562 x 95.040 um). They are estimates until the tile has a routed abstract.
+The figures in this chapter come from run top-9 of the runs table (the top placed by ``make top-place`` and read by ``make top-report``), on the abstract that ``make tile-views`` wrote from the placed tile of run tile-2 (outline 127.008 x 86.400 um). They are estimates until the tile has a routed abstract.
 
 Sizes
 -----
@@ -12,45 +12,73 @@ Sizes
 Quantity           Value         Derivation
 =================  ============  ===========================================================================
 M7 strap pitch     9.984 um      156 M7 tracks, the multiple of the 64 nm track pitch nearest to 10 um
-tile pitch         149.760 um    smallest multiple of the M7 pitch that leaves a channel of at least 2 um
-channel            9.198 um      tile pitch less tile width, at most 10 um
-spine              20.232 um     20 um for the east-west wires, rounded up to whole rows
-edge column        15.5 um       one row margin, the tile halo and one M7 pitch plus a strap width
-die                620.842 x     two columns, three tile pitches and one tile across, two tiles, the spine
-                   210.870 um    and a row margin at each edge upward
+tile pitch         129.792 um    smallest multiple of the M7 pitch (13) that leaves a channel of at least 2 um
+channel            2.784 um      tile pitch less tile width, at most 10 um
+spine              20.232 um     20 um for the east-west wires (see below), rounded up to whole rows
+edge column        12.5 um       one row margin, the tile halo and one M7 pitch plus a strap width
+die                541.384 x     two columns, three tile pitches and one tile across, two tiles, the spine
+                   193.590 um    and a row margin at each edge upward
 =================  ============  ===========================================================================
 
 The tile pitch is a whole number of M7 pitches, so the M7 straps cross every tile at the same tile coordinates, and because 9.984 um is also a multiple of the 48 nm M5 pitch, the spine-facing pins of every tile land on the top's M5 tracks. MX mirrors a tile about its horizontal axis and leaves its x coordinates alone, so the two rows see the same strap crossings.
 
-The tiles carry a halo of half a channel plus one site in x, which removes the rows from the channels, and 1 um toward the spine. No cell of the top stands in a channel or over a tile.
+The tiles carry a halo of half a channel plus one site in x (1.446 um), which removes the rows from the channels, and 1 um toward the spine. No cell of the top stands in a channel or over a tile.
 
 Spine
 -----
 
-The spine carries the east-west wires of one side at the cut beside the centre.
+Register placement
+~~~~~~~~~~~~~~~~~~
 
-==============================================  =====
-Bundle                                          Wires
-==============================================  =====
-dispatch beat, valid, framing, bank and mode    199
-engine selects, ten for each of four tiles      40
-table writes and slicer ``h0``                  23
-results                                         211
-the top's own scan chains, in and out           32
-tile reset                                      1
-total                                           506
-==============================================  =====
+The tile puts its ``dsp_`` pins between 1.2 and 59.2 um from its west edge, its ``cfg_`` pins between 59.4 and 65.8 um and its ``res_`` pins between 66.8 and 125.8 um, all on M5 at its spine edge (abstract of run tile-2). Before global placement the flow finds, for every register named ``spine_col*``, the tile pin that it drives or that drives it, and fixes the register in the spine rows nearest the middle of the spine, as near that pin's x as the rows allow. A column register (``spine_colN_*``) stands at the pins of its own column. A register of a half (``spine_col01_*``, ``spine_col23_*``) drives or reads only column registers, so it stands at the same pin of the column nearest the centre on its side, column 1 or column 2. The result half of the west side therefore lies at the east end of column 1, beside the centre, and the dispatch and table half of the east side at the west end of column 2. Every bit of a bus crosses one tile pitch from stage to stage, and every east-west cut of the spine carries exactly one dispatch bus, one table bus and one result bus. In run top-9 the 2,730 registers fill 17 rows across the middle of the spine.
 
-The horizontal layers M4 and M6 give 20.8 and 15.6 tracks per micron, 729 tracks in 20 um, so the busiest cut uses 69% of them and leaves M2 to the cells' own wiring. The scan chains of the tiles cross the spine from north to south, and only the top's 20 chains run along it.
+The framer, dispatcher, reassembly, tail estimator, APB registers and ``spine_center_res`` are not fenced. A fence holds only the cells that carry a unit's name, and flat synthesis leaves the gates nameless, so a fence at the centre held the registers at half density while their gates spread around it, and the global route overflowed at the fence's edges (runs top-4 and top-8). Placed freely, these units stand between x = 145 and 395 um (run top-9, 5% and 95% of their registers), between column 1's dispatch registers and column 2's result registers.
 
-The central units are held in a region centred on the die across the spine rows. Its width is their cell area after the scan swap, at a density of one half, over the height of the spine rows (568 um2 in 62 um).
+East-west wires
+~~~~~~~~~~~~~~~
 
-The edge columns are wider than their 256 registers a row need (about 9% of the column's rows), because each column's rows must be crossed by one M7 strap of each net to be fed.
+The busiest cut lies in column 1, just east of its engine select pins, where the dispatch bus to the west half, the engine selects of four tiles, the table bus and the result bus of the west half all cross. The RTL gives that cut these wires.
+
+==============================================================  =====
+Bundle                                                          Wires
+==============================================================  =====
+dispatch beat (data 192, phase 3, bank 1, mode 2) and valid     199
+engine selects, 8 for each of ``u_tile0``, 1, 4 and 5           32
+table write (bank 1, address 5, data 8), valid and slicer h0    23
+result (decisions 128, sums 64, energy 18) and valid            211
+the top's own scan chains, in and out, at most                  20
+core reset, scan enable, test mode and clock                    4
+total                                                           489
+==============================================================  =====
+
+The scan chains of the tiles cross the spine from north to south, and only the top's 20 chains run along it. Each of those chains starts and ends near the centre, so a cut is crossed by two wires of every chain that lies wholly beyond it (six chains at the busiest cut of run top-9).
+
+The global route of run top-9 leads 777 wires across this cut (x = 199.5 um), counted on each layer in the spine usage report of ``make top-report``. Beyond the 489 of the RTL they are the central units' own wiring, the scan-enable tree and bus gates placed away from their registers.
+
+Spine height
+~~~~~~~~~~~~
+
+The supply rails run on every row boundary, and every rail meets an M7 strap of its own net every 9.984 um through a via stack that closes M4 and M6 tracks beside the rail. A long east-west wire can use only the tracks that no supply shape crosses anywhere along the spine. ``make top-report`` counts them between the tile rows.
+
+=====  ======  =========  ============
+Layer  Tracks  Free       Free per um
+=====  ======  =========  ============
+M2     525     457        22.6
+M4     422     294        14.5
+M6     316     156        7.7
+total  1,263   907        44.8
+=====  ======  =========  ============
+
+The RTL's wires may take at most 60% of the free tracks. The remaining 40% is left to the spine's own cells, above all to the wiring of the central units and to the gates of the buses, which take 288 more tracks at the busiest cut of run top-9. The spine height H must therefore meet
+
+    H >= 489 / (0.6 x 44.8 per um) = 18.2 um
+
+The floorplan keeps a spine of 20 um, which becomes 20.232 um once the die is rounded to whole rows and the north row is put on its tracks. There the RTL's wires take 54% of the free tracks and all wires at the busiest cut 86% (777 of 907).
 
 Routability
 ~~~~~~~~~~~
 
-The spine is not yet shown to route. A global route of the placed top (layer adjustment 0.2) finds 14% of the die over capacity, all of it within 110 um of the centre of the spine. The router sees 13 horizontal tracks in a spine gcell of 0.57 um, about half of the M2, M4 and M6 tracks, because the rails and the via stacks from the rails to every M7 strap close the rest. Near the centre the wiring of the central units adds to the bundles, and the result merge, which joins four tiles' results in one gate, can bring up to four result buses to one place. A trial with a 30 um spine halved the share to 7%, with the rest at the central region. The count above holds only for a result merge that joins each column's two tiles first.
+The global route of the placed top (``make top-report``, with the router's own capacities and no layer adjustment) ends with no overflow in run top-9, and its fullest place is at the engine select pins of ``u_tile1``. A spine of 24 um (run top-10) left one overflowing gcell edge at the north-east corner and no less crowded place, so a taller spine buys nothing at placement. The runs record Top placement keeps the overflow of every step that led here.
 
 Pins
 ----
@@ -68,12 +96,17 @@ a tile's scan chains                north     M7     over that tile, nearest the
 ``txb_out[255:0]``, ``[511:256]``   east      M4     beside ``u_tile3`` and ``u_tile7``
 ==================================  ========  =====  ==================================================
 
-Ports that lead to a tile are found by tracing each port through buffers and the edge registers to the tile pin.
+Ports that lead to a tile are found by tracing each port through buffers and the edge registers to the tile pin. In run top-9 the 258 sample and decision ports lie within 39 um of the centre, and the 127 ports of the north edge's centre within 31 um.
+
+Edge columns
+------------
+
+Fences hold the transmit-bus entry and exit registers of each row beside the tile that they feed or that feeds them. The port buffers, the inverters behind the registers' ``QN`` outputs and any repair buffer on those paths join the fence of their register, at global placement and again after repair. Left outside it, they were placed at the end of the spine and sent every bit up and down the column (run top-7). The columns are wider than their 256 registers a row need, because each column's rows must be crossed by one M7 strap of each net to be fed.
 
 Power grid
 ----------
 
-The supply enters only from a 50 um bump array over the block, VDD and VSS alternating in both directions. The array is centred on the die (13 by 4 bumps, 26 of each net), and each bump pad is taken as 20 um across.
+The supply enters only from a 50 um bump array over the block, VDD and VSS alternating in both directions. The array is centred on the die (11 by 4 bumps, 22 of each net), and each bump pad is taken as 20 um across.
 
 =====  ==========  ===========  ======================================================================
 Layer  Width (um)  Pitch (um)   Placement
@@ -95,36 +128,36 @@ The limit is 3% of the supply at 1.25 times the peak workload's power, which is 
 Derivation
 ~~~~~~~~~~
 
-The planning current density is the design review's 4 uA/um2 over a tile (DR-10), which gives 53.4 mA a tile. With 30 mA for the top's own cells the block draws 457 mA, so one bump carries 17.6 mA.
+The planning current density is the design review's 4 uA/um2 over a tile (DR-10), which gives 43.9 mA for a tile of 10,973 um2. With 30 mA for the top's own cells the block draws 381 mA, so one of the 22 VDD bumps carries 17.3 mA.
 
 M8 and M9 carry no signals, so they are laid as wide as the kit allows. A wire of these layers is at most 2 um wide and keeps 1 um from a long neighbour, so at a pitch of 5 um for each net the widest strap is 1.5 um. The pitch is a tenth of the bump pitch, and every pad lands on four straps of its own net. At 0.4 ohm a square the mesh has a sheet resistance of 0.4 x 5 / 1.5 = 1.33 ohm a square for each net in each direction.
 
 A bump feeds a cell of 5000 um2 of its own net (a checkerboard of 50 um), of radius 39.9 um. The drop across that cell from a pad of 10 um radius is
 
-    V = I R / (2 pi) (ln(39.9 / 10) - 0.5) = 17.6 mA x 1.33 ohm / (2 pi) x 0.88 = 3.3 mV
+    V = I R / (2 pi) (ln(39.9 / 10) - 0.5) = 17.3 mA x 1.33 ohm / (2 pi) x 0.88 = 3.2 mV
 
 An M7 strap is fed by M8 every 5 um and draws the current of a 9.984 um wide band, so its own drop is J p7 p8^2 r / (8 w) = 0.09 mV. The widest M7 strap of the kit's width table (0.544 um) is used. The largest drop in the top is therefore at its own cells, whose rails reach an M7 strap of their net every 9.984 um through single-cut via stacks.
 
 Check
 ~~~~~
 
-The grid was analysed on the placed top with the bumps as sources, each tile drawing 37.4 mW (the planning current at 0.7 V) and the top's cells their vectorless power (21 mW).
+``make top-report`` analyses the grid of the placed top with the bump points of ``make top-sources`` as sources, each tile drawing 30.7 mW (the planning current at 0.7 V) and the top's cells their vectorless power (18.0 mW). M8 and M9 take the sign-off figure of 0.4 ohm a square, since the kit gives them no resistance.
 
 =========================================  ===========  ========
-Point                                      Drop         Share
+Point (run top-9)                          Drop         Share
 =========================================  ===========  ========
-worst tile supply pin (``u_tile1``)        5.0 mV       0.72%
-worst cell of the top (a port buffer)      9.1 mV       1.30%
-average                                    2.3 mV       0.33%
+worst tile supply pin (``u_tile2``)        4.4 mV       0.63%
+worst cell of the top (tail estimator)     11.6 mV      1.66%
+average of the top's cells                 3.0 mV       0.43%
 budget of the top                          12.6 mV      1.80%
 =========================================  ===========  ========
 
-These figures are estimates. The peak workload's own power decides, through the sign-off drop analysis at both levels. If the top's own cells at the centre of the spine come near the budget, M5 and M6 straps in the spine rows are the remedy, at the price of M6 tracks along the spine.
+These figures are estimates. The peak workload's own power decides, through the sign-off drop analysis at both levels. The worst cell stands in the top rows of the spine above column 2, where the tail estimator is densest, and it comes within 1 mV of the budget. M5 straps in the spine rows are the remedy if the workload's power confirms it. M6 straps would close the M6 tracks that the spine height counts on.
 
 Feed points
 ~~~~~~~~~~~
 
-Both levels' drop analyses are fed at points, never along whole straps. The top is fed at the bumps, by points on the M9 straps of each bump's net under its pad, one every 5 um along the strap (16 a bump). The tile is fed at the centres of the M6 to M7 via arrays on its supply pins, in tile coordinates. Every tile is fed at exactly the same points, which the generating script checks for all eight tiles before it writes them. ``make top-sources`` writes both lists from the top's power grid into ``signoff/mlse_top.power.toml`` and ``signoff/mlse_tile.power.toml``, to be included by the sign-off configurations. They must be written again whenever the tile's outline or supply pins change.
+Both levels' drop analyses are fed at points, never along whole straps. The top is fed at the bumps, by points on the M9 straps of each bump's net under its pad, one every 5 um along the strap (16 a bump, 352 for each net). The tile is fed at the centres of the M6 to M7 via arrays on its supply pins, in tile coordinates (208 VDD and 192 VSS points). Every tile is fed at exactly the same points, which the generating script checks for all eight tiles before it writes them. ``make top-sources`` writes both lists from the top's power grid into ``signoff/mlse_top.power.toml`` and ``signoff/mlse_tile.power.toml``, to be included by the sign-off configurations. They must be written again whenever the tile's outline or supply pins change.
 
 Floorplan and scan checks
 -------------------------
@@ -139,7 +172,7 @@ keep-outs              no cell in a placement blockage, over a tile or in a chan
 pin sides              as in the pin table for the top; for the tile ``txb_in`` west, ``txb_out`` east, others north
 orientation            ``u_tile0`` to ``u_tile3`` R0 in the south row, ``u_tile4`` to ``u_tile7`` MX in the north row
 channels               at most 10 um
-scan chains            40 in the tile and 16 of the top's own, each of at most 300 flip-flops, every scan flip-flop on one
+scan chains            40 in the tile and 20 of the top's own, each of at most 300 flip-flops, every scan flip-flop on one
 routing layers         signals up to M6 in the tile and M7 in the top, M8 and M9 only for supply nets
 SLVT                   at most 28% of the cells of each level, taps and fill excluded
 =====================  =====================================================================================

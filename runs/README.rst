@@ -12,6 +12,14 @@ tile-2   mlse_tile  56bfd3c     placed       0 (+55.1)   0         -10.4      0 
 top-0    mlse_top   56bfd3c     synthesis    not read    not read  not read   not run   not run  2,191.1     Tile placement
 top-1    mlse_top   56bfd3c     floorplan    not read    not read  not read   not run   not run  not read    Tile placement
 top-2    mlse_top   56bfd3c     placement    not read    not read  not read   not run   not run  not read    Tile placement
+top-3    mlse_top   61fd3a9     placed       -48.8       -190.8    0 (+19.9)  225,526   not run  3,819.6     Top placement
+top-4    mlse_top   61fd3a9     placed       0 (+50.1)   0         -1.8       211,437   not run  3,695.5     Top placement
+top-5    mlse_top   61fd3a9     placed       0 (+3.7)    0         0 (+3.2)   68,467    not run  3,613.0     Top placement
+top-6    mlse_top   61fd3a9     placed       -81.6       -5,491.8  -3.3       23,511    not run  3,604.5     Top placement
+top-7    mlse_top   61fd3a9     placed       -54.0       -1,435.8  0 (+19.6)  8,470     not run  3,494.3     Top placement
+top-8    mlse_top   61fd3a9     placed       -36.6       -144.6    0 (+13.0)  200,649   not run  3,597.9     Top placement
+top-9    mlse_top   61fd3a9     placed       0 (+19.2)   0         0 (+11.8)  0         not run  3,485.6     Top placement
+top-10   mlse_top   61fd3a9     placed       0 (+16.2)   0         0 (+11.7)  1         not run  3,471.9     Top placement
 =======  =========  ==========  ===========  ==========  ========  =========  ========  =======  ==========  ======================
 
-The area of a synthesis run is the netlist's cell area. That of a placed run includes the tap cells. The top's area is its own logic, with the tiles as black boxes. Run tile-0 was made on an uncommitted version of the RTL at five engines a tile, and is kept only for its cell count. Run tile-1 had the transmit-bus pins on M4 and M6 and tile-2 on M4 alone. Runs top-1 and top-2 are the top's flow on the views of tile-1 and tile-2, stopped at the floorplan and at scan stitching.
+The area of a synthesis run is the netlist's cell area. That of a placed run includes the tap cells. The top's area is its own logic, with the tiles as black boxes. Run tile-0 was made on an uncommitted version of the RTL at five engines a tile, and is kept only for its cell count. Run tile-1 had the transmit-bus pins on M4 and M6 and tile-2 on M4 alone. Runs top-1 and top-2 are the top's flow on the views of tile-1 and tile-2, stopped at the floorplan and at scan stitching. Runs top-3 to top-10 are the top's flow through placement on the views of tile-2, and their overflow is the global route's total over capacity on all layers.

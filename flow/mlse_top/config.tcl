@@ -5,8 +5,6 @@ set channel_min 2.0
 set channel_max 10.0
 set spine_height 20.0
 set spine_halo 1.0
-set center_density 0.5
-set center_modules {u_framer u_dispatch u_reassembly u_tail_estimator u_apb_regs u_core_reset_sync}
 set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -23,6 +21,10 @@ set bump_pitch 50.0
 set bump_pad 20.0
 set upper_pitch 5.0
 set upper_width 1.5
+# 0.4 ohm a square, given per micron of a wire of the layer's 0.04 um default width
+set upper_resistance 0.01
+set supply 0.7
+set planning_current 4.0
 
 # scan
 set top_chains 20
@@ -31,3 +33,6 @@ set scan_chain_no_end {*.u_first}
 
 # placement
 set placement_density 0.55
+set spine_registers spine_col*
+# a spine register takes a row further from the middle rather than move one row height along it
+set spine_row_cost 270

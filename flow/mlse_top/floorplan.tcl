@@ -89,27 +89,4 @@ foreach {row west east} {south u_tile0 u_tile3 north u_tile4 u_tile7} {
   fence txb_exit_$row [list $east_edge [$box yMin] $right [$box yMax]] $exit
 }
 
-# framer, dispatch, reassembly, estimator and registers at the centre of the spine
-set center_cells {}
-set center_area 0.0
-foreach inst [$block getInsts] {
-  if {[matches_module [$inst getName] $center_modules]} {
-    lappend center_cells $inst
-    set master [$inst getMaster]
-    set twin [scan_twin $master]
-    if {$twin ne ""} {
-      set master $twin
-    }
-    set center_area [expr {$center_area + [area_um2 $master]}]
-  }
-}
-set rows_height [expr {$spine - 2 * $spine_halo}]
-set center_width [expr {$center_area / $center_density / $rows_height}]
-set middle [expr {$die_width / 2.0}]
-set center_box [list \
-  [expr {round(($middle - $center_width / 2) * $dbu)}] [expr {round(($south_top + $spine_halo) * $dbu)}] \
-  [expr {round(($middle + $center_width / 2) * $dbu)}] [expr {round(($north_bottom - $spine_halo) * $dbu)}]]
-puts [format "spine centre: %.0f um2 of cells after the scan swap in %.1f um" $center_area $center_width]
-fence spine_center $center_box $center_cells
-
 save_stage 2_floorplan

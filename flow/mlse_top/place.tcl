@@ -1,9 +1,11 @@
 source flow/common/flow.tcl
 source flow/mlse_top/config.tcl
+source flow/mlse_top/query.tcl
 open_stage 7_stitch
 
 estimate_parasitics -placement
 repair_design
+join_regions
 global_connect
 
 detailed_placement

@@ -8,15 +8,6 @@ proc tile_instances {} {
   return [dict create {*}[lsort -stride 2 -dictionary $tiles]]
 }
 
-proc matches_module {name modules} {
-  foreach module $modules {
-    if {[string match $module.* $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # registers on the nets of a tile's pins, through buffers and inverters
 proc registers_at {tile pattern} {
   set registers {}
@@ -61,4 +52,170 @@ proc fence {name box insts} {
     $region addInst $inst
   }
   puts "region $name: [llength $insts] cells"
+}
+
+# register and tile pins that a net reaches through gates, toward its loads or toward its drivers
+proc reached_pins {net toward depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {$toward eq "loads" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      lappend found $iterm
+    } elseif {$depth > 0} {
+      foreach other [$inst getITerms] {
+        set onward [expr {$toward eq "loads" ? [$other isOutputSignal] : [$other isInputSignal]}]
+        if {$onward && [$other getNet] ne "NULL"} {
+          lappend found {*}[reached_pins [$other getNet] $toward [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# pins that a register's output reaches and that reach its data input
+proc register_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    if {[$iterm isOutputSignal]} {
+      lappend found {*}[reached_pins [$iterm getNet] loads 3]
+    } elseif {[[$iterm getMTerm] getName] eq "D"} {
+      lappend found {*}[reached_pins [$iterm getNet] drivers 3]
+    }
+  }
+  return [lsearch -all -inline -not -exact $found [$inst findITerm D]]
+}
+
+proc tile_pins {iterms} {
+  lmap iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set iterm
+  }
+}
+
+# x of the tile pin that a spine register serves. a register of the tree's halves serves no tile pin itself: it
+# stands at the pin of the register next to it, in the column nearest the centre on its side
+proc spine_register_x {inst middle} {
+  set neighbours [register_neighbours $inst]
+  set pins [tile_pins $neighbours]
+  set half 0
+  if {![llength $pins]} {
+    set half 1
+    foreach iterm $neighbours {
+      lappend pins {*}[tile_pins [register_neighbours [$iterm getInst]]]
+    }
+  }
+  if {![llength $pins]} {
+    error "[$inst getName] is two stages from every tile pin"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [lindex $pins 0]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  if {!$half} {
+    return $x
+  }
+  set tile [[$iterm getInst] getBBox]
+  set offset [expr {$x - double([$tile xMin]) / $dbu}]
+  set inner {}
+  foreach {name other} [tile_instances] {
+    set box [$other getBBox]
+    set left [expr {double([$box xMin]) / $dbu}]
+    set right [expr {double([$box xMax]) / $dbu}]
+    if {($x < $middle) == ($right <= $middle) && ($inner eq "" || abs(($left + $right) / 2 - $middle) < abs($inner - $middle))} {
+      set inner [expr {($left + $right) / 2}]
+      set inner_left $left
+    }
+  }
+  return [expr {$inner_left + $offset}]
+}
+
+# fixes registers in rows, each as near its own x as a row allows. a row further out costs as much as row_cost
+# database units of distance along x
+proc place_in_rows {targets rows row_cost} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cursor [lrepeat [llength $rows] -1]
+  foreach entry [lsort -real -index 0 $targets] {
+    lassign $entry x inst
+    set width [[$inst getMaster] getWidth]
+    set want [expr {round($x * $dbu) - $width / 2}]
+    set best {}
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      lassign [lindex $rows $index] bottom orient left right site taken
+      set position [expr {max($want, [lindex $cursor $index], $left)}]
+      set position [expr {$left + (($position - $left + $site - 1) / $site) * $site}]
+      foreach span $taken {
+        if {$position < [lindex $span 1] && [lindex $span 0] < $position + $width} {
+          set position [expr {$left + (([lindex $span 1] - $left + $site - 1) / $site) * $site}]
+        }
+      }
+      if {$position + $width > $right} continue
+      set cost [expr {abs($position - $want) + $index * $row_cost}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $index $position]
+      }
+    }
+    if {$best eq ""} {
+      error "no room in the spine's rows for [$inst getName]"
+    }
+    lassign $best cost index position
+    lassign [lindex $rows $index] bottom orient
+    $inst setOrient $orient
+    $inst setLocation $position $bottom
+    $inst setPlacementStatus FIRM
+    lset cursor $index [expr {$position + $width}]
+  }
+}
+
+# rows of a y range, nearest its middle first, with the spans that fixed cells take in each
+proc rows_between {low high} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED} || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $low || [$box yMax] > $high} continue
+    set spans [expr {[dict exists $taken [$box yMin]] ? [lsort -integer -index 0 [dict get $taken [$box yMin]]] : {}}]
+    lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [$box xMax] [$row getSpacing] $spans]
+  }
+  set middle [expr {($low + $high) / 2}]
+  return [lsort -command [list nearer $middle] $rows]
+}
+
+proc nearer {middle first second} {
+  expr {abs([lindex $first 0] - $middle) - abs([lindex $second 0] - $middle)}
+}
+
+# buffers and inverters on the data path of a region's registers join that region, so that the placer keeps the
+# port buffers and output inverters of the edge columns beside their registers
+proc join_regions {} {
+  set joined 0
+  foreach region [[ord::get_db_block] getRegions] {
+    set work [$region getRegionInsts]
+    while {[llength $work]} {
+      set work [lassign $work inst]
+      set sequential [[$inst getMaster] isSequential]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {$sequential && [[$iterm getMTerm] getName] ne "D" && ![$iterm isOutputSignal]} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[$neighbour getRegion] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$neighbour getMaster] getName]]} continue
+          $region addInst $neighbour
+          lappend work $neighbour
+          incr joined
+        }
+      }
+    }
+  }
+  puts "regions: $joined buffers and inverters joined their registers"
 }

@@ -38,16 +38,26 @@ $(eval $(call top_stage,6_gplace,gplace,$(TOP_BUILD)/5_scan.odb))
 $(eval $(call top_stage,7_stitch,stitch,$(TOP_BUILD)/6_gplace.odb))
 $(eval $(call top_stage,8_placed,place,$(TOP_BUILD)/7_stitch.odb))
 
-.PHONY: top-synth top-image top-sources check-floorplan check-slvt
+.PHONY: top-synth top-report top-image top-sources check-floorplan check-slvt
 top-synth: $(TOP_BUILD)/1_synth.v
 
+# timing, cells, the grid's free tracks in the spine, a global route that is not kept and the drop at planning power
+top-report: $(TOP_BUILD)/8_placed.odb $(TOP_BUILD)/mlse_top.power.toml
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP_BUILD)/report.log flow/mlse_top/report.tcl > /dev/null
+	@cat $(TOP_BUILD)/reports/placed_cells.txt $(TOP_BUILD)/reports/placed_wns.txt $(TOP_BUILD)/reports/placed_tns.txt $(TOP_BUILD)/reports/placed_hold_worst.txt \
+	  $(TOP_BUILD)/reports/spine_tracks.txt $(TOP_BUILD)/reports/placed_overflow.txt $(TOP_BUILD)/reports/placed_drop.txt
+
+# cells are drawn only at 0.25 um a pixel or finer, so the picture is cut to 64 colours to stay small
 top-image: $(TOP_BUILD)/8_placed.odb
 	IMAGE_DEF=$(TOP_BUILD)/8_placed.def IMAGE_FILE=$(TOP_BUILD)/8_placed.png IMAGE_RESOLUTION=0.25 \
 	  LEF_FILES="$(LEF_FILES) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(TOP_BUILD)/image.log 2>&1
+	convert $(TOP_BUILD)/8_placed.png -colors 64 PNG8:$(TOP_BUILD)/8_placed_small.png
 
 # feed points of both levels' drop analyses, committed in signoff/
-top-sources: $(TOP_BUILD)/4_pdn.odb
+$(TOP_BUILD)/mlse_top.power.toml $(TOP_BUILD)/mlse_tile.power.toml &: $(TOP_BUILD)/4_pdn.odb flow/mlse_top/sources.tcl
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP_BUILD)/sources.log flow/mlse_top/sources.tcl > /dev/null
+
+top-sources: $(TOP_BUILD)/mlse_top.power.toml
 	cp $(TOP_BUILD)/mlse_top.power.toml $(TOP_BUILD)/mlse_tile.power.toml signoff/
 
 check-floorplan: $(TILE)/8_placed.odb $(TOP_BUILD)/8_placed.odb

@@ -1,29 +1,10 @@
 source flow/common/flow.tcl
 source flow/common/scan.tcl
 source flow/mlse_top/config.tcl
+source flow/mlse_top/query.tcl
 open_stage 6_gplace
 
 set block [ord::get_db_block]
-
-# whether a net reaches a tile pin, through port buffers
-proc reaches_tile {net depth} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      return 1
-    }
-    if {$depth > 0 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
-      foreach other [$inst getITerms] {
-        if {[[$other getMTerm] getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne $net
-            && [reaches_tile [$other getNet] [expr {$depth - 1}]]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
 
 # the top's own chains are the scan ports that lead to no tile
 set chain_ports {}
@@ -32,13 +13,14 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set out [$block findBTerm "scan_out\[$index\]"]
-  set to_tile 0
-  foreach port [list $bterm $out] {
-    if {[$port getNet] ne "NULL" && [reaches_tile [$port getNet] 6]} {
-      set to_tile 1
-    }
+  set reached {}
+  if {[$bterm getNet] ne "NULL"} {
+    lappend reached {*}[tile_pins [reached_pins [$bterm getNet] loads 12]]
   }
-  if {!$to_tile} {
+  if {[$out getNet] ne "NULL"} {
+    lappend reached {*}[tile_pins [reached_pins [$out getNet] drivers 12]]
+  }
+  if {![llength $reached]} {
     lappend chain_ports [list [lindex [center [$bterm getBBox]] 0] $bterm $out]
   }
 }
@@ -58,8 +40,9 @@ if {$count > $top_chains * $scan_chain_limit} {
   error "$count scan flip-flops do not fit $top_chains chains of at most $scan_chain_limit"
 }
 
-# equal strips from west to east along the spine and the edge columns. a chain runs out from the centre along the
-# south half of its strip and back along the north half, so both its ends face the pins at the centre of the north edge
+# equal strips from west to east. a chain runs along its strip in one lane and back in the other, the lanes split
+# across the strip's narrow side, so both its ends lie at one end of the strip: toward the centre for a strip of the
+# spine, and at the north end for a strip of an edge column, which is taller than wide
 set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set registers [lsort -integer -index 0 $registers]
 set file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
@@ -67,14 +50,27 @@ puts $file "chain\tlength\tfirst\tlast"
 set start 0
 for {set chain 0} {$chain < $top_chains} {incr chain} {
   set end [expr {($chain + 1) * $count / $top_chains}]
-  set strip [lsort -integer -index 1 [lrange $registers $start [expr {$end - 1}]]]
+  set strip [lrange $registers $start [expr {$end - 1}]]
   set start $end
+  set xs [lmap entry $strip {lindex $entry 0}]
+  set ys [lmap entry $strip {lindex $entry 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width >= $height} {
+    set across 1
+    set along 0
+    set out [expr {[lindex $strip 0 0] < $middle ? "-decreasing" : "-increasing"}]
+  } else {
+    set across 0
+    set along 1
+    set out -decreasing
+  }
+  set back [expr {$out eq "-decreasing" ? "-increasing" : "-decreasing"}]
+  set strip [lsort -integer -index $across $strip]
   set half [expr {[llength $strip] / 2}]
-  set outward [expr {[lindex $strip 0 0] < $middle ? "-decreasing" : "-increasing"}]
-  set inward [expr {$outward eq "-decreasing" ? "-increasing" : "-decreasing"}]
-  set south [lsort -integer $outward -index 0 [lrange $strip 0 [expr {$half - 1}]]]
-  set north [lsort -integer $inward -index 0 [lrange $strip $half end]]
-  set order [lmap entry [concat $south $north] {lindex $entry 2}]
+  set outgoing [lsort -integer $out -index $along [lrange $strip 0 [expr {$half - 1}]]]
+  set returning [lsort -integer $back -index $along [lrange $strip $half end]]
+  set order [lmap entry [concat $outgoing $returning] {lindex $entry 2}]
 
   # a chain must not end on the first stage of a synchroniser
   set last [expr {[llength $order] - 1}]
