@@ -34,7 +34,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=lane_split"]
   },
   "spec": "doc/interface.rst",
   "model": "model/mlse_model.py",

@@ -45,7 +45,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=muted",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=lane_split"
     ]
   },
   "spec": "doc/interface.rst",

@@ -82,6 +82,35 @@ def bursty(rng, on, off):
     return lambda: next(stream)
 
 
+COPIES = 3
+LANE_LEAD = model.WARMUP
+
+
+class CopyStream:
+    """Input of one of the three copies of a lane: every third 64-symbol block, each sent as
+    80 lane samples with its eight true neighbours on either side."""
+
+    def __init__(self, samples, symbols, copy, blocks):
+        self.copy = copy
+        self.lane_blocks = [copy + COPIES * index for index in range(blocks)]
+        self.samples = []
+        self.symbols = []
+        for lane_block in self.lane_blocks:
+            start = LANE_LEAD + model.DECIDED * lane_block - model.WARMUP
+            self.samples += samples[start:start + model.BLOCK]
+            self.symbols += symbols[start:start + model.BLOCK]
+        self.position = 0
+
+    def beat(self):
+        end = self.position + model.LANES
+        if end > len(self.samples):
+            raise ModelError(f"copy {self.copy} has no samples left after {self.position}")
+        samples = self.samples[self.position:end]
+        symbols = self.symbols[self.position:end]
+        self.position = end
+        return samples, symbols
+
+
 class Run:
     def __init__(self, name, seed, summary):
         self.name = name
@@ -105,6 +134,8 @@ class Run:
         self.log2 = 8
         self.epochs = []
         self.checks = []
+        self.trusted = None
+        self.notes = None
 
     @property
     def now(self):
@@ -287,10 +318,24 @@ class Run:
             lines.append(f"{word:049x}\n")
         (folder / "stim.hex").write_text("".join(lines))
 
+        marked = {}
+        for block in self.detector.blocks:
+            if block.emitted and self.trusted and self.trusted(self, block):
+                sent = self.sent(block)
+                for half in range(2):
+                    marked[block.due + half] = sent[32 * half:32 * half + 32]
         lines = [header]
+        sent_symbols = 0
         for cycle, word in self.beats:
-            lines.append(f"{cycle:08x}{word:016x}\n")
-        lines.append(f"{0xFFFFFFFF:08x}{0:016x}\n")
+            sent_word = 0
+            mask = 0
+            if cycle in marked:
+                for i, symbol in enumerate(marked[cycle]):
+                    sent_word |= symbol << (2 * i)
+                mask = (1 << 64) - 1
+                sent_symbols += 32
+            lines.append(f"{cycle:08x}{sent_word:016x}{mask:016x}{word:016x}\n")
+        lines.append(f"{0xFFFFFFFF:08x}{0:048x}\n")
         (folder / "dec.hex").write_text("".join(lines))
 
         lines = [header]
@@ -301,7 +346,8 @@ class Run:
         (folder / "apb.txt").write_text("".join(lines))
 
         (folder / "run.txt").write_text(
-            f"{header}cycles {len(self.cycles)}\ntxb_delay {LATENCY['L_TXB']}\n")
+            f"{header}cycles {len(self.cycles)}\ntxb_delay {LATENCY['L_TXB']}\n"
+            f"sent_symbols {sent_symbols}\n")
 
     def traffic_to_reset(self, reset_at):
         """Traffic up to a core reset, with a pause so that no block falls due near it."""
@@ -634,8 +680,102 @@ def check_boundaries(run):
             raise ModelError(f"{run.name}: the flip after block {window} is not visible")
 
 
+LANE_BLOCKS = 330
+LANE_TRUSTED = 24
+
+
+def lane_split():
+    run = Run("lane_split", 11, "One lane of an ISI channel with noise (h = 6, 3, 1.5 LSB) "
+              "split over its three copies. Copy c decides lane blocks c, c + 3, c + 6 and so "
+              "on, and its stream carries each of them as 80 lane samples, the block with its "
+              "eight true neighbours on either side. The copies run one after another from a "
+              "core reset each, in valid bursts at full rate with gaps that average about 26 "
+              "samples a cycle, with the mode chosen by the estimator. A block that starts "
+              "after the second table flip of its copy runs on estimates formed from "
+              "decisions on adapted tables. Such a block is trusted, and its decisions must "
+              "also equal the lane's symbols. The second table gives the trusted blocks of "
+              "each copy and how many of them decide otherwise when framed with the copy's "
+              "own neighbours, as blocks that overlap inside the copy's stream would be.")
+    lane = Channel(run.rng, taps=(24, 12, 6, 0), noise=1.0)
+    length = LANE_LEAD + model.DECIDED * COPIES * LANE_BLOCKS + model.WARMUP
+    samples = []
+    symbols = []
+    while len(samples) < length:
+        beat_samples, beat_symbols = lane.beat()
+        samples += beat_samples
+        symbols += beat_symbols
+
+    run.valid = bursty(run.rng, on=(4, 30), off=(1, 7))
+    run.log2 = 7
+    run.trusted = adapted
+    run.streams = []
+    startup(run, [("CTRL", 0x0700)])
+    for copy in range(COPIES):
+        if copy:
+            run.idle(last + L_DEC + 4 - run.now)
+            run.core_reset(8, valid=False)
+        run.idle(R_CORE)
+        run.channel = CopyStream(samples, symbols, copy, LANE_BLOCKS)
+        run.streams.append(run.channel)
+        last = run.until_block(LANE_BLOCKS - 1)
+    run.idle(last + L_DEC + 4 - run.now)
+    run.checks.append(check_lane)
+    return run
+
+
+def adapted(run, block):
+    windows = [w for w in run.detector.windows if w["epoch"] == block.epoch]
+    return len(windows) >= 2 and block.first_cycle >= windows[1]["threshold"]
+
+
+def check_lane(run):
+    """Trusted blocks decide the lane's symbols, and in every copy some of them decide
+    otherwise when framed with the copy's own neighbours instead of the lane's."""
+    rows = []
+    for epoch, stream in enumerate(run.streams):
+        blocks = [b for b in run.detector.blocks if b.epoch == epoch and b.emitted]
+        windows = [w for w in run.detector.windows if w["epoch"] == epoch]
+        if len(blocks) != len(stream.lane_blocks) or len(windows) < 2 or \
+                any(w["fallback"] for w in windows):
+            raise ModelError(f"{run.name}: copy {stream.copy} emitted {len(blocks)} blocks "
+                             f"and {len(windows)} windows")
+        trusted = [b for b in blocks if run.trusted(run, b)]
+        errors = sum(run.errors(b) for b in trusted)
+        if len(trusted) < LANE_TRUSTED or errors:
+            raise ModelError(f"{run.name}: copy {stream.copy} has {errors} errors in "
+                             f"{len(trusted)} trusted blocks")
+
+        # overlapping blocks cut from the copy's own samples
+        own = []
+        for index in range(len(blocks)):
+            own += stream.samples[model.BLOCK * index + model.WARMUP:
+                                  model.BLOCK * index + model.WARMUP + model.DECIDED]
+        changed = 0
+        wrong = 0
+        for block in trusted:
+            if block.index + 1 == len(blocks):
+                continue
+            start = model.DECIDED * block.index
+            samples = own[start - model.WARMUP:start + model.DECIDED + model.WARMUP]
+            outcomes = [model.run_block(samples, block.table, mode)[0]
+                        for mode in sorted(block.modes)]
+            if any(decisions != block.decisions for decisions in outcomes):
+                changed += 1
+            sent = run.sent(block)
+            wrong += max(sum(d != s for d, s in zip(decisions, sent)) for decisions in outcomes)
+        if not changed:
+            raise ModelError(f"{run.name}: copy {stream.copy} decides the same with the "
+                             f"copy's own neighbours")
+        (mode,) = windows[1]["modes"]
+        rows.append((stream.copy, f"{stream.lane_blocks[0]} to {stream.lane_blocks[-1]}",
+                     MODE_NAMES[mode], len(trusted), f"{errors}/{64 * len(trusted)}",
+                     f"{changed} ({wrong} symbols)"))
+    run.notes = (["Copy", "Lane blocks (every third)", "Mode", "Trusted", "Errors",
+                  "Changed with own neighbours"], rows)
+
+
 RUNS = [workload, mode_full, mode_reduced, mode_dfe, adapt, config_writes, core_reset,
-        apb_reset, muted, gaps]
+        apb_reset, muted, gaps, lane_split]
 
 
 def window_table(run):
@@ -677,14 +817,17 @@ def readme(runs):
                 ("stim.hex", "one word a ``clk`` cycle: bit 195 marks the throughput window, "
                  "bit 194 toggles the transmit bus, bit 193 ``rst_n``, bit 192 ``smp_valid``, "
                  "bits 191 to 0 ``smp_data``"),
-                ("dec.hex", "expected decision beats, the cycle in bits 95 to 64 and "
-                 "``dec_data`` below, ended by cycle ffffffff"),
+                ("dec.hex", "expected decision beats, ended by cycle ffffffff: the cycle in "
+                 "bits 223 to 192, the sent symbols in bits 191 to 128, the mask of "
+                 "``dec_data`` bits that must equal them in bits 127 to 64, and ``dec_data`` "
+                 "in bits 63 to 0"),
                 ("apb.txt", "APB operations: earliest start cycle, deadline cycle, kind (0 "
                  "read, 1 write, 2 APB reset, 3 write cut by an APB reset, 4 write with ``clk`` "
                  "stopped), address, write "
                  "data, expected read data, mask of settled bits, expected ``apb_slverr`` and "
                  "the length of the reset or of the clock stop in ``pclk`` cycles"),
-                ("run.txt", "number of cycles and the transmit-bus delay"),
+                ("run.txt", "number of cycles, the transmit-bus delay and the number of "
+                 "decisions compared with the sent symbols"),
             ]), "\n",
             "Cycle n is the ``clk`` period that ends with the n-th rising edge from the start. "
             "A read's expected value holds only in the bits whose value the specification "
@@ -704,9 +847,13 @@ def readme(runs):
         text.append(table_rst(["Epoch", "Window", "Last beat", "h0 h1 h2 h3", "Tail",
                                "Fallback", "Next mode", "Errors"], window_table(run)))
         text.append("\n")
+        if run.notes:
+            text.append(table_rst(*run.notes))
+            text.append("\n")
     text.append("The errors column counts decisions that differ from the sent symbols in the "
-                "window's blocks. It is a property of the channel, and the testbench "
-                "compares decisions with the model, not with the sent symbols.\n")
+                "window's blocks. It is a property of the channel. The testbench compares "
+                "every decision with the model, and with the sent symbols only where "
+                "``dec.hex`` marks them, which is in the trusted blocks of lane_split.\n")
     return "".join(text)
 
 

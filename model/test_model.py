@@ -1,6 +1,7 @@
 import random
 import unittest
 
+import generate
 import mlse_model as model
 from mlse_model import DFE, FULL, REDUCED
 
@@ -165,6 +166,22 @@ class Timing(unittest.TestCase):
         rng = random.Random(7)
         with self.assertRaises(model.ModelError):
             self.run_detector(stream(600, lambda c: True, rng), engines=1)
+
+
+class LaneSplit(unittest.TestCase):
+    def test_copies_carry_lane_neighbours(self):
+        blocks = 4
+        lane = list(range(generate.LANE_LEAD + model.DECIDED * generate.COPIES * blocks + 8))
+        decided = []
+        for copy in range(generate.COPIES):
+            stream = generate.CopyStream(lane, lane, copy, blocks)
+            for index, lane_block in enumerate(stream.lane_blocks):
+                first = generate.LANE_LEAD + model.DECIDED * lane_block
+                block = stream.samples[model.BLOCK * index:model.BLOCK * (index + 1)]
+                self.assertEqual(block, lane[first - 8:first + 72])
+                decided += block[8:72]
+        self.assertEqual(sorted(decided), lane[generate.LANE_LEAD:-8])
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -63,6 +63,8 @@ module mlse_tb;
   string  folder;
   int     cycles = 0;
   int     txb_delay = 0;
+  int     sent_symbols = 0;
+  int     sent_checked = 0;
   int     cycle = 0;
   int     failures = 0;
   bit     loaded = 1'b0;
@@ -71,7 +73,7 @@ module mlse_tb;
   bit     verbose = 1'b0;
 
   logic [195:0] stim [MAX_CYCLES];
-  logic [95:0]  expected [MAX_BEATS];
+  logic [223:0] expected [MAX_BEATS];
   int           beat_count = 0;
   int           next_beat = 0;
 
@@ -131,6 +133,7 @@ module mlse_tb;
     end
     void'($fgets(line, fd));
     if ($fscanf(fd, "cycles %d\n", cycles) != 1 || $fscanf(fd, "txb_delay %d\n", txb_delay) != 1
+        || $fscanf(fd, "sent_symbols %d\n", sent_symbols) != 1
         || cycles > MAX_CYCLES || txb_delay >= HISTORY) begin
       $display("BENCH FAIL bad %srun.txt", folder);
       $fatal(1, "bad vectors");
@@ -140,7 +143,7 @@ module mlse_tb;
     $readmemh({folder, "stim.hex"}, stim, 0, cycles - 1);
     $readmemh({folder, "dec.hex"}, expected);
     beat_count = 0;
-    while (beat_count < MAX_BEATS && expected[beat_count][95:64] != 32'hffffffff)
+    while (beat_count < MAX_BEATS && expected[beat_count][223:192] != 32'hffffffff)
       beat_count++;
     if (beat_count == MAX_BEATS) begin
       $display("BENCH FAIL %sdec.hex has no end mark", folder);
@@ -171,17 +174,27 @@ module mlse_tb;
   // outputs of one cycle
   task automatic check(int index);
     logic [63:0] want;
+    logic [63:0] sent;
+    logic [63:0] mask;
 
     if (verbose && dec_valid === 1'b1)
       $display("dec %0d %h", index, dec_data);
     if (index >= CHECK_FROM) begin
-      if (next_beat < beat_count && expected[next_beat][95:64] == index) begin
+      if (next_beat < beat_count && expected[next_beat][223:192] == index) begin
+        sent = expected[next_beat][191:128];
+        mask = expected[next_beat][127:64];
         want = expected[next_beat][63:0];
-        if (dec_valid !== 1'b1)
+        if (dec_valid !== 1'b1) begin
           fail($sformatf("decision beat %0d missing, expected %h", next_beat, want));
-        else if (dec_data !== want)
-          fail($sformatf("decision beat %0d is %h, expected %h (symbols differ in %h)",
-                         next_beat, dec_data, want, dec_data ^ want));
+        end else begin
+          if (dec_data !== want)
+            fail($sformatf("decision beat %0d is %h, expected %h (symbols differ in %h)",
+                           next_beat, dec_data, want, dec_data ^ want));
+          if (((dec_data ^ sent) & mask) != '0)
+            fail($sformatf("decision beat %0d is %h, the sent symbols %h (differ in %h)",
+                           next_beat, dec_data, sent, (dec_data ^ sent) & mask));
+          sent_checked += $countones(mask) / 2;
+        end
         next_beat++;
       end else if (dec_valid !== 1'b0) begin
         fail($sformatf("dec_valid is %b with no decision beat due", dec_valid));
@@ -364,6 +377,9 @@ module mlse_tb;
 
     if (next_beat != beat_count)
       fail($sformatf("only %0d of %0d decision beats seen", next_beat, beat_count));
+    if (sent_checked != sent_symbols)
+      fail($sformatf("%0d of %0d decisions compared with the sent symbols", sent_checked,
+                     sent_symbols));
     if (!apb_done)
       fail("APB operations still pending at the end of the run");
 
@@ -380,6 +396,7 @@ module mlse_tb;
 
     $display("checked %0d decision beats in %0d cycles and %0d APB operations", next_beat, cycles,
              apb_count);
+    $display("compared %0d decisions with the sent symbols", sent_checked);
     if (failures == 0) begin
       $display("BENCH PASS");
       $finish;
