@@ -69,7 +69,7 @@ First review
      - medium
      - Each tile's scan pins stand over its own column, so tile chains cross the spine north to south.
      - the top's global-route congestion map
-     - open
+     - run: top-9, zero global-route overflow at a 20 um spine
    * - DR-10
      - The tile's M6 between the top's M7 straps was counted at neither level.
      - medium
@@ -101,7 +101,7 @@ Second review
      - high
      - The input carries 80 samples for each block, with its true lane neighbours, at 26 samples a cycle. Blocks are framed at a stride of 80 samples, two blocks in five beats.
      - bench run of one lane split over three copies, decisions against the lane's symbols
-     - open
+     - run: bench run lane_split passes, and fails when fed the old framing
    * - R2-2
      - A muted window (zero samples with ``smp_valid`` high) estimated ``h0 = 0`` and wrote all-zero tables, after which decisions never recovered.
      - high
