@@ -34,7 +34,20 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload", "+test=lane_split"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mode_full",
+      "+test=mode_reduced",
+      "+test=mode_dfe",
+      "+test=adapt",
+      "+test=config_writes",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=muted",
+      "+test=gaps",
+      "+test=lane_split",
+      "+test=engines"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mlse_model.py",

@@ -46,7 +46,8 @@
       "+test=apb_reset",
       "+test=muted",
       "+test=gaps",
-      "+test=lane_split"
+      "+test=lane_split",
+      "+test=engines"
     ]
   },
   "spec": "doc/interface.rst",

@@ -33,6 +33,7 @@ R_CORE = LATENCY["R_CORE"]
 D_UPD = LATENCY["D_UPD"]
 L_DEC = LATENCY["L_DEC"]
 MODE_NAMES = {DFE: "DFE-aided", REDUCED: "reduced", FULL: "full"}
+HELD_SPAN = 40
 
 
 class Channel:
@@ -42,6 +43,9 @@ class Channel:
         self.noise = noise
         self.kind = kind
         self.swing = 31
+        self.levels = [0]
+        self.held = 0
+        self.value = 0
         self.history = [rng.randrange(4) for _ in range(3)]
 
     def beat(self):
@@ -59,6 +63,13 @@ class Channel:
                 samples.append(self.rng.choice((31, -32)))
             elif self.kind == "uniform":
                 samples.append(self.rng.randrange(-32, 32))
+            elif self.kind == "constant":
+                samples.append(self.swing)
+            elif self.kind == "held":
+                if self.held % HELD_SPAN == 0:
+                    self.value = self.rng.choice(self.levels)
+                self.held += 1
+                samples.append(self.value + self.rng.randint(-1, 1))
             else:
                 level = sum(h * model.level(a) for h, a in zip(self.taps, self.history))
                 value = math.floor(level / 4 + self.rng.gauss(0.0, self.noise) + 0.5) \
@@ -78,6 +89,30 @@ def bursty(rng, on, off):
                 yield True
             for _ in range(rng.randint(*off)):
                 yield False
+    stream = pattern()
+    return lambda: next(stream)
+
+
+def block_gaps(rng):
+    """Valid pattern with gaps inside the blocks, counted in beats from the first one taken:
+    block k spans an odd number of cycles when k mod 3 is 0, so that every engine, whose
+    blocks are 32 apart, gets both parities in every window."""
+    def pattern():
+        beat = 0
+        while True:
+            yield True
+            phase = beat % 5
+            block = 2 * (beat // 5) + (phase >= 2)
+            if phase in (0, 2):
+                first = rng.randint(0, 1)
+                gap = first
+            elif phase in (1, 3):
+                gap = (first + (block % 3 == 0)) % 2
+            else:
+                gap = rng.choice((0, 0, 1, 3))
+            for _ in range(gap):
+                yield False
+            beat += 1
     stream = pattern()
     return lambda: next(stream)
 
@@ -266,6 +301,13 @@ class Run:
         self.idle(self.apb_high - self.now + 8)
 
     # results
+
+    def tables_now(self):
+        """Tables of the latest window end so far."""
+        stim = [(rst_n, valid, samples) for rst_n, valid, samples, _t, _f in self.cycles]
+        detector = model.Detector()
+        detector.run(stim, self.config, self.blackouts, self.clears)
+        return detector.windows[-1]["table"]
 
     def build(self):
         stim = [(rst_n, valid, samples) for rst_n, valid, samples, _t, _f in self.cycles]
@@ -774,8 +816,94 @@ def check_lane(run):
                   "Changed with own neighbours"], rows)
 
 
+def engines():
+    run = Run("engines", 12, "Every engine of every tile in each mode, on a duobinary-like channel "
+              "(h = 5, 5 LSB) with heavy noise: two windows in full mode, one reduced and one "
+              "DFE-aided. Gaps inside the blocks make a block span an odd number of cycles when "
+              "its number is a multiple of 3, so every engine sees both parities in every "
+              "window. A fifth window, in full mode, holds the samples near the levels at which "
+              "the trellis stays undecided on the tables in use, so that tail samples reach the "
+              "decisions. A last window of samples at +31 decides +3 throughout, so every term "
+              "of the lag sums carries the full level of its sample, and TAPS and TAIL_ENERGY "
+              "are read after it.")
+    run.channel = Channel(run.rng, taps=(20, 20, 0, 0), noise=2.0)
+    run.valid = block_gaps(run.rng)
+    run.log2 = 7
+    plan = [("isi", FULL), ("isi", FULL), ("isi", REDUCED), ("isi", DFE), ("held", FULL),
+            ("constant", FULL)]
+    startup(run, [("CTRL", 0x0704 | plan[0][1])], ["CTRL"])
+    run.idle(R_CORE)
+    run.held_window = plan.index(("held", FULL)) + 1
+    run.constant_window = len(plan)
+    for window, (kind, mode) in enumerate(plan, 1):
+        run.channel.kind = kind
+        if kind == "held":
+            run.channel.levels = undecided_levels(run.tables_now(), mode)
+
+        # mode of the next window, written in mid-window
+        if window < len(plan) and plan[window][1] != mode:
+            run.until_block(run.window_block(window) - 64)
+            run.write("CTRL", 0x0704 | plan[window][1], at=run.now)
+        run.until_block(run.window_block(window))
+    run.traffic(160)
+    run.quiet_reads(["TAPS", "TAIL_ENERGY", "STATUS"])
+    run.checks.append(check_engines)
+    return run
+
+
+def tail_changes(samples, table, mode, decisions):
+    """Number of tail samples that change a decision when moved by 8 LSB."""
+    changed = 0
+    for position in range(model.WARMUP + model.DECIDED, model.BLOCK):
+        other = list(samples)
+        other[position] += 8 if other[position] < 8 else -8
+        changed += model.run_block(other, table, mode)[0] != decisions
+    return changed
+
+
+def undecided_levels(table, mode, count=3, trials=6):
+    """The levels from -16 to 16 at which samples held within 1 LSB leave the most tail
+    samples able to change a decision."""
+    rng = random.Random(1)
+    scores = []
+    for level in range(-16, 17):
+        changed = 0
+        for _ in range(trials):
+            samples = [level + rng.randint(-1, 1) for _ in range(model.BLOCK)]
+            decisions = model.run_block(samples, table, mode)[0]
+            changed += tail_changes(samples, table, mode, decisions)
+        scores.append((-changed, level))
+    return [level for _changed, level in sorted(scores)[:count]]
+
+
+def check_engines(run):
+    """Every engine takes blocks of each mode spread over an odd and an even number of cycles,
+    a held block whose tail reaches its decisions, and decides +3 on constant samples."""
+    engine_count = 8 * ENGINES
+    spreads = set()
+    undecided = set()
+    windows = run.detector.windows
+    for block in run.detector.blocks:
+        engine = block.index % engine_count
+        (mode,) = block.modes
+        spreads.add((engine, mode, (block.last_cycle - block.first_cycle) % 2))
+        window = block.index >> run.log2
+        if window == run.held_window - 1 and block.first_cycle >= windows[window - 1]["threshold"]:
+            if tail_changes(block.samples, block.table, mode, block.decisions):
+                undecided.add(engine)
+        if window == run.constant_window - 1 and set(block.decisions) != {3}:
+            raise ModelError(f"{run.name}: block {block.index} of constant samples decides "
+                             f"other than +3")
+    missing = [(e, MODE_NAMES[m], p) for e in range(engine_count)
+               for m in (DFE, REDUCED, FULL) for p in (0, 1) if (e, m, p) not in spreads]
+    if missing:
+        raise ModelError(f"{run.name}: no block spread as engine, mode, parity {missing[0]}")
+    if len(undecided) != engine_count:
+        raise ModelError(f"{run.name}: only {len(undecided)} engines decide on a tail sample")
+
+
 RUNS = [workload, mode_full, mode_reduced, mode_dfe, adapt, config_writes, core_reset,
-        apb_reset, muted, gaps, lane_split]
+        apb_reset, muted, gaps, lane_split, engines]
 
 
 def window_table(run):

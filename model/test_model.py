@@ -162,6 +162,17 @@ class Timing(unittest.TestCase):
             detector = self.run_detector(stream(1200, pattern, rng))
             self.assertGreater(len(detector.blocks), 100)
 
+    def test_gaps_inside_blocks(self):
+        rng = random.Random(8)
+        valid = generate.block_gaps(rng)
+        start = 10 + generate.R_CORE
+        pattern = [valid() for _ in range(1200)]
+        detector = self.run_detector(stream(start + len(pattern),
+                                            lambda c: c >= start and pattern[c - start], rng))
+        self.assertGreater(len(detector.blocks), 100)
+        for block in detector.blocks:
+            self.assertEqual((block.last_cycle - block.first_cycle) % 2, int(block.index % 3 == 0))
+
     def test_overwrite_is_caught(self):
         rng = random.Random(7)
         with self.assertRaises(model.ModelError):
