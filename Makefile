@@ -24,7 +24,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 DONT_USE_CELLS := *_R DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* SDFL* *x1p*_ASAP7* *xp*_ASAP7*
 
 SIGNAL_LAYERS := M2-M6
-CLOCK_LAYERS := M4-M6
+CLOCK_LAYERS := M5-M6
 
 export PLATFORM_DIR LIB_FILES LEF_FILES DONT_USE_CELLS SIGNAL_LAYERS CLOCK_LAYERS
 export NUM_CORES := $(THREADS)
@@ -81,8 +81,8 @@ $(eval $(call tile_stage,10_groute,groute,$(TILE)/9_cts.odb $(TILE_CLOCKED_FLOW)
 $(eval $(call tile_stage,11_route,route,$(TILE)/10_groute.odb $(TILE_CLOCKED_FLOW),$(TILE_CLOCKED)))
 $(eval $(call tile_stage,12_final,final,$(TILE)/11_route.odb $(TILE_CLOCKED_FLOW),$(TILE_CLOCKED)))
 
-# the kit's cell layouts merged into the routed tile, streamed with the platform's layer map. The technology
-# file names the LEF files relative to the folder of the DEF, which the stream would otherwise lose its vias to
+# the kit's cell layouts merged into the routed tile, streamed with the platform's layer map. the technology
+# file names the LEF files relative to the folder of the DEF, where KLayout looks for them, or the vias are lost
 TILE_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 .PHONY: tile-gds
 tile-gds: $(TILE)/final.gds
@@ -93,7 +93,7 @@ $(TILE)/final.gds: $(TILE)/12_final.odb
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; exit 1; }
 
-.PHONY: tile-synth tile-views tile-report tile-image tile-route-image tile-checks tile-signoff tile-early tile-equiv
+.PHONY: tile-synth tile-views tile-report tile-image tile-route-image tile-checks tile-signoff tile-early tile-equiv tile-equiv-routed
 tile-synth: $(TILE)/1_synth.v
 
 # abstract and timing views for the top from the routed tile, one corner a session
@@ -113,7 +113,7 @@ tile-image: $(TILE)/8_placed.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(TILE)/image.log 2>&1
 
 tile-route-image: $(TILE)/12_final.odb
-	IMAGE_DEF=$(TILE)/12_final.def IMAGE_FILE=$(TILE)/12_final.png IMAGE_RESOLUTION=0.2 \
+	IMAGE_DEF=$(TILE)/12_final.def IMAGE_FILE=$(TILE)/12_final.png IMAGE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(TILE)/image.log 2>&1
 
 # utilisation, chains and layers of the routed tile, and its share of slvt cells
@@ -122,9 +122,9 @@ tile-checks: $(TILE)/12_final.odb
 	  --lef $(LEF_FILES) --signal-layers $(SIGNAL_LAYERS) --config flow/mlse_tile/config.tcl
 	python3 scripts/slvt_share.py $(TILE)/12_final.v
 
-# the whole sign-off of the routed tile, which takes a while
+# the whole sign-off of the routed tile, about 20 minutes on six cores
 tile-signoff: $(TILE)/12_final.odb $(TILE)/final.gds $(TILE_VIEWS)
-	$(SIGNOFF) run signoff/mlse_tile.toml --out $(BUILD)/signoff_tile
+	$(SIGNOFF) run signoff/mlse_tile.toml -j $(THREADS) --out $(BUILD)/signoff_tile
 
 tile-early: $(TILE)/8_placed.odb
 	$(SIGNOFF) run signoff/mlse_tile.toml --early $(TILE)/8_placed.def --out $(BUILD)/flow/so_tile_early
@@ -132,6 +132,10 @@ tile-early: $(TILE)/8_placed.odb
 tile-equiv: $(TILE)/8_placed.odb
 	DESIGN_NAME=mlse_tile RTL_FILES="$(TILE_RTL)" RTL_INCLUDES="$(TILE_INC)" SCAN_OUTPUTS=scan_out \
 	  RESET="rst_n: 0, test_mode: 0" RESET_CYCLES=8 $(EQUIV_RUN) $(TILE)/8_placed.v $(TILE)/stages $(BUILD)/flow/equiv_tile
+
+tile-equiv-routed: $(TILE)/12_final.odb
+	DESIGN_NAME=mlse_tile RTL_FILES="$(TILE_RTL)" RTL_INCLUDES="$(TILE_INC)" SCAN_OUTPUTS=scan_out \
+	  RESET="rst_n: 0, test_mode: 0" RESET_CYCLES=8 $(EQUIV_RUN) $(TILE)/12_final.v $(TILE)/stages $(BUILD)/flow/equiv_tile_routed
 
 # top: its own layout rules, and the constraints check on its synthesized netlist
 -include flow/mlse_top/rules.mk
@@ -149,14 +153,16 @@ early: tile-early top-early
 # landing checks: the specification's lock, the design files and the bench at both levels, the tile's flow
 # through placement, its equivalence with the rtl, and the early sign-off of the placed tile and the top's netlist
 .PHONY: ci
-# mutants are drawn over every module at the top, whose bench drives all of them
+# mutants are drawn at both levels, each over its own modules. The top's constraints are
+# checked on its netlist with the tile as a bare black box, since the tile's views come from its routed layout
 ci: tools-check
 	python3 model/test_model.py
 	tests/check_vectors.sh
 	tests/xcheck.sh
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/mlse_top
-	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench --out $(BUILD)/ci/mlse_tile
-	$(MAKE) tile-place tile-equiv tile-early top-early
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/mlse_tile
+	$(MAKE) tile-place tile-equiv tile-early
+	$(MAKE) top-early TILE_LIB= TILE_LEF=
 	python3 scripts/check_floorplan.py tile $(TILE)/8_placed.def --netlist $(TILE)/8_placed.v \
 	  --lef $(LEF_FILES) --signal-layers $(SIGNAL_LAYERS) --config flow/mlse_tile/config.tcl
 	python3 scripts/slvt_share.py $(TILE)/8_placed.v
@@ -167,3 +173,4 @@ validate:
 
 clean:
 	rm -rf $(TILE) $(TOP_BUILD) $(BUILD)/flow
+-include scripts/checks.mk

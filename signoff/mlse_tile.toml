@@ -3,7 +3,7 @@ design = "designs/mlse_tile.json"
 
 [files]
 synth = "build/mlse_tile/1_synth.v"
-def = "build/mlse_tile/final.def"
+def = "build/mlse_tile/12_final.def"
 gds = "build/mlse_tile/final.gds"
 
 [[mode]]

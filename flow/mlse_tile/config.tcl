@@ -24,3 +24,27 @@ set scan_chain_no_end {*.u_first}
 
 # placement
 set placement_density 0.60
+set padded_cells {AO331* AO332* AO333* OA331* OA332* OA333* AO222* OA222*}
+set cell_padding 1
+set port_buffer HB1xp67_ASAP7_75t_L
+
+# clock tree, slew in ps at the slow corner
+set clock_wire_layers {M6 M5}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 70
+
+# timing repair
+set hold_margin 4
+set hold_cells {HB*_ASAP7_75t_L}
+
+# routing
+set routing_adjustment 0.2
+# M1 carries the cells' pins alone. a router jog on it once merged with a pin around a contact, which the deck's
+# V0.M1.AUX.3 rule forbids
+set routing_bottom_layer M2
+set routing_top_layer M6
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -64,6 +64,10 @@ foreach entry [lsort -integer -index 0 $registers] {
   $inst setPlacementStatus FIRM
 }
 
+# the gates with the most pins, up to nine in a few sites, crowd the table read path in the middle of the tile.
+# packed together they ask more of the horizontal tracks there than global routing has
+set_placement_padding -masters [get_lib_cells $padded_cells] -left $cell_padding -right $cell_padding
+
 global_placement -timing_driven -routability_driven -density $placement_density
 
 check_constrained

@@ -1,9 +1,20 @@
 source flow/common/flow.tcl
 source flow/mlse_tile/config.tcl
-set ::block_view 1
-open_stage 8_placed
 
-estimate_parasitics -placement
+# one corner a session: with several loaded, every view would get the slow clock-to-output
+read_libraries
+read_db $::env(RESULTS_DIR)/12_final.odb
+set_parasitics_model
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/views_$::env(VIEW).spef
+read_spef $::env(RESULTS_DIR)/views_$::env(VIEW).spef
+
+# the top drives the ports, so the constraints leave out the driving cell, which would count into every arc
+set ::block_view 1
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 write_timing_model -library_name mlse_tile_$::env(VIEW) $::env(RESULTS_DIR)/mlse_tile_$::env(VIEW).lib
 if {$::env(VIEW) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/mlse_tile.lef
