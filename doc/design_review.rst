@@ -51,13 +51,13 @@ First review
      - medium
      - With the framing of R2-1 every block, block 0 included, carries its own eight warm-up samples, so no position is read before it is written.
      - four-state simulation after reset; first block after each reset against the model; gate-level runs from random starts
-     - partly run: four-state check and core_reset pass; gate-level runs not yet
+     - run: four-state check, core_reset, and the tile's gate-level runs from random starts (tile-7); the top's gate-level runs not yet
    * - DR-7
      - Clock gates were closed during the synchronous reset, so gated registers never saw their reset.
      - medium
      - Every functional clock gate is open while its reset is asserted.
      - four-state simulation after reset; gate-level runs from random starts and from all ones
-     - partly run: four-state check passes; gate-level runs not yet
+     - run at the tile: four-state check and gate-level runs from random starts and all ones (tile-7); the top's not yet
    * - DR-8
      - Sizing ``ENGINES`` by cell count could pick 4 engines, which overran at full rate with overlapping blocks.
      - high
@@ -75,7 +75,7 @@ First review
      - medium
      - The M7 straps are on a fixed pitch aligned to the tile grid, and the tile's own drop run is fed at those crossing points.
      - sign-off drop analysis at both levels with those sources
-     - open
+     - run at the tile: drop 0.42% fed at the M7 crossing points (tile-7); the top's drop analysis not yet
    * - DR-11
      - A tile sized to 52% at scan insertion ends near 56% after routing.
      - medium
@@ -88,8 +88,7 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 20 8
-
+     - run: placed 50.0% (tile-2), routed 52.0% (tile-7)
    * - ID
      - Failing case
      - Severity
@@ -113,4 +112,4 @@ Second review
      - medium
      - Each reset synchroniser is followed by two more flip-flops of the destination clock, and only their output serves as reset and clock-gate override, so both edges are synchronous and timed.
      - the reset crossing in sign-off's crossing check; bench runs of each reset alone in mid-traffic
-     - partly run: bench reset runs pass; crossing check not yet
+     - partly run: bench reset runs pass, the tile's crossing check passes; the top's crossing check not yet
