@@ -2,32 +2,37 @@
 
 Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state reduction for an 800G optical DSP, in ASAP7 at 850 MHz. One block (`mlse_top`) decides every third 64-symbol block of one 106.25 Gb/s lane on 32 sequence engines in eight hardened tiles (`mlse_tile`, four engines each). Each engine runs a four-state trellis in full, reduced or DFE-aided mode, and a tail estimator at the top adapts the expected-level tables and picks the mode with hysteresis. A 512-bit transmit bus of another block passes through with a fixed latency of six cycles.
 
-![Placed tile (run tile-2): transmit-bus pins west and east, spine pins north](doc/layout.png)
+![Routed tile (run tile-7): transmit bus west to east, spine pins north](doc/layout.png)
 
-The picture is the placed tile of run tile-2, drawn by `make tile-image` and scaled down.
+The picture is the routed tile of run tile-7, drawn by `make tile-route-image` and scaled down.
 
 ## Status
 
-Figures are from commit 56bfd3c of the RTL unless a row says otherwise, and from the runs named in `runs/README.rst`. The design is **not signed off**: no level has a routed database or a complete sign-off run yet.
+Figures come from the RTL of commit de9eaa4, which is the current RTL, and from the runs named in `runs/README.rst`; the testbench figures from commit d9720f6. The design is **not signed off**. The tile's whole sign-off run ends OPEN only because its figures were not yet recorded, and the top has no routed database or sign-off run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV and 28 ps uncertainty | 1.176 ns | tile placed: WNS 0, worst slack +55 ps (ideal clock) | tile-2 |
-| Hold at SS and FF, 8 ps uncertainty | met | not yet run (clock tree not built) | |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 1.176 ns | tile: +43.2 ps; top: +19.2 ps placed, ideal clock | tile-7 sign-off, top-9 |
+| Hold at SS and FF, 8 ps uncertainty | met | tile: +11.9 ps at SS, +0.6 ps at FF; top: not yet routed | tile-7 sign-off |
 | Decided symbols a cycle | at least 21 | 25.6 at full input rate | bench, workload run |
 | Transmit-bus latency | at most 7 cycles | 6 | bench, workload run |
-| SLVT share of cells, each level | at most 28% | tile 15.3% placed, top 0.4% synthesized | tile-2, top-0 |
-| Tile utilisation, final | 52% | 50.0% placed (final not yet measured) | tile-2 |
-| Channels between tiles | at most 10 um | 9.2 um (floorplan on an earlier tile outline) | top-2 |
-| Scan chains | at most 300 flip-flops | tile 40 chains of 165 or 166 | tile-2 |
-| Static IR drop at 1.25 x peak power | 3% (0.6% tile, 1.8% top at 1x) | not yet run | |
-| Cells | about 200,000 | 264,515 at synthesis (4 engines) | runs/sizing.rst |
+| SLVT share of cells, each level | at most 28% | tile 9.1% routed, top 1.4% placed | tile-7, top-9 |
+| Tile utilisation, final | 52% | 52.0% routed | tile-7 |
+| Channels between tiles | at most 10 um | 2.8 um | top-9 |
+| Scan chains | at most 300 flip-flops | tile 40 of 165 to 166, top 20 of 274 to 275 | tile-7, top-9 |
+| Static IR drop, share at 1x power | tile 0.6%, top 1.8% | tile 0.42% at 17.7 mW, fed at the M7 crossings; top not yet run | tile-7 sign-off |
+| Cells | about 200,000 | 264,515 at synthesis (4 engines a tile) | runs/sizing.rst |
+| Testbench mutants, main and control draws | 85% and 70% | top 29/30 and 16/20, tile 28/30 and 16/20 | CI |
+| Coverage, lines and branches | 90% | top 100% and 98.7%, tile 100% and 100% | mutant runs |
 
 ## What is closed and what is open
 
-Closed: the specification and its review table (`doc/`), the reference model and the self-checking testbench (ten runs passing on the RTL, coverage above 90%), the full RTL at four engines a tile, the constraints of both levels and modes, the tile's flow through placement with its chains stitched and its netlist proved equal to the RTL, and the early sign-off checks of both levels.
+Closed: the specification and its review table (`doc/`); the reference model and the self-checking testbench (twelve runs, including one lane split over three copies); the full RTL at four engines a tile; the constraints of both levels and modes; the tile from synthesis through clock tree, routing, GDS and hand-off views, with every sign-off check of layout, decks, timing, power, drop and function passing; the top through placement on the tile's views with zero global-route overflow; the project's checks of floorplan, SLVT share, scan shift through all 340 chains, and the four-state reset check.
 
-Open: the mutant figure of the testbench (25 of 30 caught, 26 needed; listed in `signoff/pending`), the top's placement on the tile's current views and the spine's routability, clock trees, routing, GDS, hand-off views, power and IR drop, and the complete sign-off runs of both levels.
+Open, each with its entry in `signoff/pending` where the sign-off command reports it:
+- the tile's run record (`runs/signoff.csv`), which turns its verdict from OPEN to PASS once committed;
+- the top's clock tree, routing, GDS and whole sign-off run, including its drop analysis fed at the bumps and the flat timing across both levels;
+- the hand-off views of the top.
 
 ## Building and testing
 
@@ -35,7 +40,7 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the project's own checks. `make tile-place`, `make top-place` and the other stage targets of the `Makefile` build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout.
+It runs the model's own tests, the check that `tests/cases` matches its generator, the four-state reset check, the sign-off command's lock, design, bench and mutant checks at both levels, the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 22 minutes on a clean clone of commit 4ce3db3. `make tile-signoff` and `make scan-shift-tile`, `scan-shift-top` and `flat-timing` run the longer checks outside CI. `make tile-place`, `make top-place` and the other stage targets of the `Makefile` build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off and is configured in `signoff/`. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. ASAP7 comes from the installed OpenROAD flow's platform folder.
 
