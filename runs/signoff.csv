@@ -1,0 +1,15 @@
+name,figure,value
+mlse_tile,bench_decided_symbols_per_cycle,25.6
+mlse_tile,bench_txb_latency_cycles,6
+mlse_tile,cell_area_um2,5431.92
+mlse_tile,core_area_um2,10517.2
+mlse_tile,die_area_um2,10973.5
+mlse_tile,excepted_endpoints,0
+mlse_tile,exceptions,3
+mlse_tile,hold_slack_ns,0.000618
+mlse_tile,period_ns,1.176
+mlse_tile,power_mw,17.6585
+mlse_tile,setup_slack_ns,0.04321
+mlse_tile,synth_cells,31392
+mlse_tile,timed_endpoints,34372
+mlse_tile,wire_length_um,239066
