@@ -3,7 +3,7 @@ design = "designs/mlse_top.json"
 
 [files]
 synth = "build/mlse_top/1_synth.v"
-def = "build/mlse_top/final.def"
+def = "build/mlse_top/12_final.def"
 gds = "build/mlse_top/final.gds"
 
 [[mode]]

@@ -36,3 +36,25 @@ set placement_density 0.55
 set spine_registers spine_col*
 # a spine register takes a row further from the middle rather than move one row height along it
 set spine_row_cost 270
+
+# clock tree, slew in ps at the slow corner
+set clock_wire_layers {M6 M5}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 40
+set clock_max_slew 70
+
+# timing repair
+set hold_margin 5
+set hold_cells {HB*_ASAP7_75t_L}
+
+# routing: signals up to M7, and M8 and M9 are left to the supply. The spine was sized against the router's own
+# capacities, and a 20% derating of M2 to M7 overflowed its horizontal layers by 1,194 tracks
+set routing_adjustment 0.0
+# M1 is left to pin access. Routed on M1 as well, the spine's dense repair buffers had their pins walled in, and
+# two shorts there outlasted every round of the router
+set routing_bottom_layer M2
+set routing_top_layer M7
+
+# fill
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -219,3 +219,151 @@ proc join_regions {} {
   }
   puts "regions: $joined buffers and inverters joined their registers"
 }
+
+# mean clock arrival of the top's registers and arrival at each tile's clock pin, midway between early and late as
+# sign-off takes it. the tiles' own registers follow their pins by the insertion delay of the timing views, which the
+# latency and skew reports with internal latency take in
+proc pin_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+    error "no rising clk arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc report_tile_clocks {stage} {
+  set reports $::env(RESULTS_DIR)/reports
+  set file [open $reports/${stage}_tile_clocks.txt w]
+  foreach corner {slow fast} {
+    puts $file [format "%s mean arrival of the top's registers %.1f ps" $corner [mean_clock_arrival clk $corner]]
+    foreach name [dict keys [tile_instances]] {
+      puts $file [format "%s %s/clk arrival %.1f ps" $corner $name [pin_arrival $name/clk $corner]]
+    }
+  }
+  close $file
+  foreach corner {slow fast} {
+    write_report $reports/${stage}_internal_latency_$corner.txt \
+      [list report_clock_latency -include_internal_latency -corner $corner -digits 1]
+    write_report $reports/${stage}_internal_skew_$corner.txt \
+      [list report_clock_skew -include_internal_latency -corner $corner -digits 1]
+  }
+}
+
+# scan enable pins of the top's scan flip-flops and of the tiles, and the buffer levels above them
+proc enable_tree {net level} {
+  set pins 0
+  set fanout 0
+  set deepest $level
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr fanout
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} continue
+        lassign [enable_tree [$output getNet] [expr {$level + 1}]] below_pins below_fanout below_level
+        incr pins $below_pins
+        set fanout [expr {max($fanout, $below_fanout)}]
+        set deepest [expr {max($deepest, $below_level)}]
+      }
+    } elseif {[[$iterm getMTerm] getName] in {SE scan_en}} {
+      incr pins
+    }
+  }
+  list $pins $fanout $deepest
+}
+
+proc report_enable_tree {port stage} {
+  set block [ord::get_db_block]
+  lassign [enable_tree [[$block findBTerm $port] getNet] 0] pins fanout levels
+  set enables 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SE] ne "NULL" || ([[$inst getMaster] isBlock] && [$inst findITerm $port] ne "NULL")} {
+      incr enables
+    }
+  }
+  set file [open $::env(RESULTS_DIR)/reports/${stage}_$port.txt w]
+  puts $file "$port: $pins of $enables enable pins through $levels buffer levels, largest fanout $fanout"
+  close $file
+  if {$levels == 0 || $pins != $enables} {
+    error "$port reaches $pins of $enables enable pins through $levels levels of buffers"
+  }
+}
+
+# after the tree the timer lists an input port that drives nothing (apb_addr[1:0] and apb_wdata[31:24], which the
+# register map ignores) as an unconstrained endpoint once its delay counts from a reference pin. Sign-off's timer does
+# not, so only those ports are let through
+proc check_constrained_clocked {} {
+  with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock}
+  set block [ord::get_db_block]
+  set faults {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning: There are*unconstrained endpoints." $name]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} continue
+    lappend faults $line
+  }
+  if {[llength $faults]} {
+    error "timing is incomplete:\n$report"
+  }
+}
+
+# x of the vertical runs of a net's wire on a layer longer than span database units
+proc long_runs {net layer span} {
+  set runs {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $runs
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set previous {}
+    }
+    if {$op != $odb::dbWireDecoder_POINT} continue
+    set point [$decoder getPoint]
+    if {[[$decoder getLayer] getName] eq $layer && [llength $previous] == 2} {
+      lassign $previous x y
+      if {$x == [lindex $point 0] && abs([lindex $point 1] - $y) > $span} {
+        lappend runs $x
+      }
+    }
+    set previous $point
+  }
+  return [lsort -unique $runs]
+}
+
+# the router runs a wire over a tile up the track nearest the cell that it starts from. Where that is next to the
+# pin's track, it jogs by one track at the die edge, and the two V6 cuts of the jog stand 32 nm apart where 34 are
+# needed, which no later pass mends. Such a pin moves onto the wire's track, and its net is routed again
+proc move_jogged_pins {layer} {
+  set block [ord::get_db_block]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set pitch [$tech_layer getPitch]
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $layer} continue
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        foreach x [long_runs [$bterm getNet] $layer 5000] {
+          if {abs($x - $center) != $pitch} continue
+          set shift [expr {$x - $center}]
+          set edges [list [expr {[$box xMin] + $shift}] [$box yMin] [expr {[$box xMax] + $shift}] [$box yMax]]
+          odb::dbBox_destroy $box
+          odb::dbBox_create $bpin $tech_layer {*}$edges
+          odb::dbWire_destroy [[$bterm getNet] getWire]
+          lappend moved [$bterm getName]
+          break
+        }
+      }
+    }
+  }
+  return $moved
+}

@@ -21,11 +21,11 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.sum
 	$(TOP_ENV) RTL_FILES="$(TOP_RTL)" RTL_INCLUDES="$(TOP_INC)" BLACKBOXES=mlse_tile $(SYNTH_RUN) > $(TOP_BUILD)/1_synth.log 2>&1 || { tail -20 $(TOP_BUILD)/1_synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(TOP_BUILD)/1_synth.log
 
-# $(1) stage, $(2) script in flow/mlse_top, $(3) what the stage reads
+# $(1) stage, $(2) script in flow/mlse_top, $(3) what the stage reads, $(4) settings of the stage's own
 define top_stage
-$(eval $(call content_stamp,$(TOP_BUILD)/$(1).sum,flow/mlse_top/$(2).tcl $(3) $(TOP_FLOW) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB),$(PNR_RUN) $(TOP_SETTINGS)))
+$(eval $(call content_stamp,$(TOP_BUILD)/$(1).sum,flow/mlse_top/$(2).tcl $(3) $(TOP_FLOW) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB),$(PNR_RUN) $(TOP_SETTINGS)$(if $(4), $(4))))
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sum
-	$(TOP_ENV) $$(PNR_RUN) -log $(TOP_BUILD)/$(1).log flow/mlse_top/$(2).tcl > /dev/null
+	$(TOP_ENV) $(4) $$(PNR_RUN) -log $(TOP_BUILD)/$(1).log flow/mlse_top/$(2).tcl > /dev/null
 .PHONY: top-$(2)
 top-$(2): $(TOP_BUILD)/$(1).odb
 endef
@@ -37,6 +37,15 @@ $(eval $(call top_stage,5_scan,scan,$(TOP_BUILD)/4_pdn.odb))
 $(eval $(call top_stage,6_gplace,gplace,$(TOP_BUILD)/5_scan.odb))
 $(eval $(call top_stage,7_stitch,stitch,$(TOP_BUILD)/6_gplace.odb))
 $(eval $(call top_stage,8_placed,place,$(TOP_BUILD)/7_stitch.odb))
+
+# behind the clock tree every stage repairs and reports the slow and the fast corner together, the tile by its fast view
+TILE_FAST_LIB ?= $(TILE)/mlse_tile_fast.lib
+TOP_CLOCKED := FAST_LIB_FILES="$(call corner_libs,FF) $(TILE_FAST_LIB)" PNR_HOOKS=$(PNR_HOOKS)
+TOP_CLOCKED_FLOW := flow/common/corners.tcl $(PNR_HOOKS) $(TILE_FAST_LIB)
+$(eval $(call top_stage,9_cts,cts,$(TOP_BUILD)/8_placed.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
+$(eval $(call top_stage,10_groute,groute,$(TOP_BUILD)/9_cts.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
+$(eval $(call top_stage,11_route,route,$(TOP_BUILD)/10_groute.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
+$(eval $(call top_stage,12_final,final,$(TOP_BUILD)/11_route.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
 
 .PHONY: top-synth top-report top-image top-sources check-floorplan check-slvt
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -68,3 +77,31 @@ check-floorplan: $(TILE)/8_placed.odb $(TOP_BUILD)/8_placed.odb
 
 check-slvt: $(TILE)/8_placed.odb $(TOP_BUILD)/8_placed.odb
 	python3 scripts/slvt_share.py $(TILE)/8_placed.v $(TOP_BUILD)/8_placed.v
+
+# the routed top with the kit's cell layouts and the tiles' own GDS, streamed with the platform's layer map. The
+# technology file names the LEF files relative to the folder of the DEF, which the stream would otherwise lose its vias to
+TILE_GDS ?= $(TILE)/final.gds
+.PHONY: top-gds top-route-image top-checks top-signoff
+top-gds: $(TOP_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/12_final.odb $(TILE_GDS) flow/mlse_top/stream.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(LEF_FILES) $(TILE_LEF) --reference-dir $(TOP_BUILD)
+	klayout -zz -rd design_name=mlse_top -rd in_def=$(TOP_BUILD)/12_final.def -rd cell_gds="$(TILE_GDS_CELLS)" \
+	  -rd block_names=mlse_tile -rd block_gds=$(TILE_GDS) -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd out_file=$@ \
+	  -r flow/mlse_top/stream.py > $(TOP_BUILD)/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/gds.log; exit 1; }
+
+# the routed top at 0.4 um a pixel, cut to 64 colours to stay small
+top-route-image: $(TOP_BUILD)/12_final.odb
+	IMAGE_DEF=$(TOP_BUILD)/12_final.def IMAGE_FILE=$(TOP_BUILD)/12_final.png IMAGE_RESOLUTION=0.4 \
+	  LEF_FILES="$(LEF_FILES) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(TOP_BUILD)/image.log 2>&1
+	convert $(TOP_BUILD)/12_final.png -colors 64 PNG8:$(TOP_BUILD)/12_final_small.png
+
+# floorplan rules, chains and layers of the routed top, and its share of slvt cells
+top-checks: $(TOP_BUILD)/12_final.odb
+	python3 scripts/check_floorplan.py top $(TOP_BUILD)/12_final.def --netlist $(TOP_BUILD)/12_final.v --stage final \
+	  --lef $(LEF_FILES) $(TILE_LEF) --signal-layers $(TOP_SIGNAL_LAYERS) --config flow/mlse_top/config.tcl
+	python3 scripts/slvt_share.py $(TOP_BUILD)/12_final.v
+
+# the whole sign-off of the routed top on the tiles' views and GDS, which takes up to an hour
+top-signoff: $(TOP_BUILD)/12_final.odb $(TOP_BUILD)/final.gds $(TILE_VIEWS)
+	$(SIGNOFF) run signoff/mlse_top.toml --out $(BUILD)/signoff_top
