@@ -158,6 +158,15 @@ The drop run was fed at the 208 VDD and 192 VSS points where the top's M7 straps
 
 The figures of this run are not recorded yet, because ``runs/signoff.csv`` does not exist. The first whole run of tile-7, made before the benches of commit d9720f6, caught 22 of 30 mutants (73.3%), and the row that listed that miss was taken off the pending list once the benches caught 28. Sign-off of tile-5 (trunk on M4 to M6, 5 ps of margin) had passed the same checks of the layout, and that of tile-6 failed only ``drc`` on the M1 jog above.
 
+Recorded run
+------------
+
+The figures of the run above were written to ``runs/signoff.csv`` with ``--record``, and the pending list was emptied. The next whole run of the same layout and RTL (``signoff run signoff/mlse_tile.toml -j 6 --out build/signoff_tile``) ended::
+
+    PASS  mutants      2 of 2 items passed, 1103 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
 Not run
 -------
 

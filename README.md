@@ -8,12 +8,12 @@ The picture is the routed tile of run tile-7, drawn by `make tile-route-image` a
 
 ## Status
 
-Figures come from the RTL of commit de9eaa4, which is the current RTL, and from the runs named in `runs/README.rst`; the testbench figures from commit d9720f6. The design is **not signed off**. The tile's whole sign-off run ends OPEN only because its figures were not yet recorded, and the top has no routed database or sign-off run yet.
+Figures come from the RTL of commit de9eaa4, which is the current RTL, and from the runs named in `runs/README.rst`; the testbench figures from commit d9720f6. The design is **not signed off**. The tile (`mlse_tile`) is signed off: its whole sign-off run on the routed tile of run tile-7 ended SIGNOFF PASS, with its figures in `runs/signoff.csv` (commit 2a490d8). The top has no closed routing or sign-off run yet (run top-11).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 28 ps uncertainty | 1.176 ns | tile: +43.2 ps; top: +19.2 ps placed, ideal clock | tile-7 sign-off, top-9 |
-| Hold at SS and FF, 8 ps uncertainty | met | tile: +11.9 ps at SS, +0.6 ps at FF; top: not yet routed | tile-7 sign-off |
+| Hold at SS and FF, 8 ps uncertainty | met | tile: +11.9 ps at SS, +0.6 ps at FF; top: +5.3 ps at FF at global route | tile-7 sign-off, top-11 |
 | Decided symbols a cycle | at least 21 | 25.6 at full input rate | bench, workload run |
 | Transmit-bus latency | at most 7 cycles | 6 | bench, workload run |
 | SLVT share of cells, each level | at most 28% | tile 9.1% routed, top 1.4% placed | tile-7, top-9 |
@@ -27,12 +27,12 @@ Figures come from the RTL of commit de9eaa4, which is the current RTL, and from 
 
 ## What is closed and what is open
 
-Closed: the specification and its review table (`doc/`); the reference model and the self-checking testbench (twelve runs, including one lane split over three copies); the full RTL at four engines a tile; the constraints of both levels and modes; the tile from synthesis through clock tree, routing, GDS and hand-off views, with every sign-off check of layout, decks, timing, power, drop and function passing; the top through placement on the tile's views with zero global-route overflow; the project's checks of floorplan, SLVT share, scan shift through all 340 chains, and the four-state reset check.
+Closed: the specification and its review table (`doc/`); the reference model and the self-checking testbench (twelve runs, including one lane split over three copies); the full RTL at four engines a tile; the constraints of both levels and modes; the tile from synthesis through clock tree, routing, GDS and hand-off views, signed off (SIGNOFF PASS); the top through placement on the tile's views with zero global-route overflow; the project's checks of floorplan, SLVT share, scan shift through all 340 chains, and the four-state reset check.
 
-Open, each with its entry in `signoff/pending` where the sign-off command reports it:
-- the tile's run record (`runs/signoff.csv`), which turns its verdict from OPEN to PASS once committed;
-- the top's clock tree, routing, GDS and whole sign-off run, including its drop analysis fed at the bumps and the flat timing across both levels;
-- the hand-off views of the top.
+Open:
+- the top's routing, which does not close yet: global routing ends 232 tracks over capacity at the centre of the spine and detailed routing with 4 violations (run top-11);
+- the top's GDS, whole sign-off run (drop at the bumps, crossings, the `levels` check), flat timing on the routed top, and its hand-off views;
+- RTL freeze, which waits for the top's first whole sign-off run.
 
 ## Building and testing
 
