@@ -1,0 +1,8 @@
+# options that only laypnr has, for the top's layout stages
+
+# laypnr's repairs buffer every net into or over a hardened block against switching neighbours, which no limit asks
+# for. On the top's global routes that was 12,367 buffers in 10,627 nets, a quarter of the top's own cell area, so
+# those cures are turned off. The setting is kept in the database
+proc skip_block_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
