@@ -3,7 +3,7 @@ Floorplan
 
 ``mlse_top`` is one rectangle with eight ``mlse_tile`` blocks in two rows of four. The south row holds ``u_tile0`` to ``u_tile3`` in orientation R0 and the north row ``u_tile4`` to ``u_tile7`` in MX, each row from west to east, so that the spine-facing edge of every tile looks at the spine between the rows. The spine holds the registers of the dispatch and result trees, each at the tile pins it serves, and the framer, dispatcher, reassembly, tail estimator and APB registers between the two inner columns. A narrow column at the west edge holds the transmit-bus entry registers of each row, and one at the east edge the exit registers. Every size below follows from the tile's outline, which the top's floorplan reads from the tile's abstract, so the same scripts serve whatever outline the tile reaches.
 
-The figures in this chapter come from run top-9 of the runs table (the top placed by ``make top-place`` and read by ``make top-report``), on the abstract that ``make tile-views`` wrote from the placed tile of run tile-2 (outline 127.008 x 86.400 um). They are estimates until the tile has a routed abstract.
+The figures in this chapter come from run top-9 of the runs table (the top placed by ``make top-place`` and read by ``make top-report``), on the abstract that ``make tile-views`` wrote from the placed tile of run tile-2 (outline 127.008 x 86.400 um), unless they name run top-14. That run placed and routed the top on the abstract and timing views of the routed tile of run tile-7, whose outline is the same.
 
 Sizes
 -----
@@ -53,7 +53,7 @@ total                                                           489
 
 The scan chains of the tiles cross the spine from north to south, and only the top's 20 chains run along it. Each of those chains starts and ends near the centre, so a cut is crossed by two wires of every chain that lies wholly beyond it (six chains at the busiest cut of run top-9).
 
-The global route of run top-9 leads 777 wires across this cut (x = 199.5 um), counted on each layer in the spine usage report of ``make top-report``. Beyond the 489 of the RTL they are the central units' own wiring, the scan-enable tree and bus gates placed away from their registers.
+The global route of run top-9 leads 777 wires across this cut (x = 199.5 um), counted on each layer in the spine usage report of ``make top-report``. Beyond the 489 of the RTL they are the central units' own wiring, the scan-enable tree and bus gates placed away from their registers. In the placement of run top-14 the busiest cut lies at x = 201.2 um with 733 wires.
 
 Spine height
 ~~~~~~~~~~~~
@@ -80,6 +80,8 @@ Routability
 
 The global route of the placed top (``make top-report``, with the router's own capacities and no layer adjustment) ends with no overflow in run top-9, and its fullest place is at the engine select pins of ``u_tile1``. A spine of 24 um (run top-10) left one overflowing gcell edge at the north-east corner and no less crowded place, so a taller spine buys nothing at placement. The runs record Top placement keeps the overflow of every step that led here.
 
+The layout flow routes on the same capacities. A derating of 20% on M2 to M7, which the tile uses, overflowed the spine's horizontal layers by 1,194 tracks. Signals are routed on M2 to M7 and M1 is left to pin access, since with M1 routed two shorts among packed repair buffers in the spine outlasted every round of the router. In run top-14 every global route ends with no overflow and the detailed route with no violation.
+
 Pins
 ----
 
@@ -98,10 +100,29 @@ a tile's scan chains                north     M7     over that tile, nearest the
 
 Ports that lead to a tile are found by tracing each port through buffers and the edge registers to the tile pin. In run top-9 the 258 sample and decision ports lie within 39 um of the centre, and the 127 ports of the north edge's centre within 31 um.
 
+A tile's scan ports cross the north tile of their column on M7. Their port buffers are fixed before global placement in the six spine rows below the north tiles, at the x of their pin, and the nets from those buffers to the pins are kept from the repairs. Left free, the buffers and the repairs' repeaters went to the top corners of the edge columns, the nearest rows to a pin over a tile, and the nets ran along the die edge on the thin layers at up to 514 ps of slew (the record Top routing and sign-off).
+
+After the first detailed route, a pin that the router reaches from the next M7 track moves onto that track, once, and its net is routed again. The router jogs to the pin's own track at the die edge otherwise, where the two V6 cuts of a one-track jog stand 32 nm apart. Such a pin is still on a track and as far from the straps as the wire beside it, but no longer on every fourth track. Run top-14 moved 25 of them.
+
 Edge columns
 ------------
 
 Fences hold the transmit-bus entry and exit registers of each row beside the tile that they feed or that feeds them. The port buffers, the inverters behind the registers' ``QN`` outputs and any repair buffer on those paths join the fence of their register, at global placement and again after repair. Left outside it, they were placed at the end of the spine and sent every bit up and down the column (run top-7). The columns are wider than their 256 registers a row need, because each column's rows must be crossed by one M7 strap of each net to be fed.
+
+The fences serve global placement alone, and the clock tree stage removes them. The tree builder keeps its own cells out of a fence, and with the fences in place it put the columns' leaf buffers in the spine, 70 to 90 um from their registers, at up to 256 ps of clock slew.
+
+Clock tree
+----------
+
+``clk`` enters at the north edge over the channel between ``u_tile5`` and ``u_tile6`` and drops to the spine, where its tree runs along the spine to the eight tile ``clk`` pins, all on the tiles' spine edges, and to the top's registers in the spine and the edge columns. The tiles' pins are sinks with the insertion delay that their timing views give from the pin to the tile's registers (169 ps at SS and 104 ps at FF for the tile of run tile-7), so the tree reaches them that much earlier than the top's own registers. The APB registers are clocked behind the clock mux, whose output has a tree of its own. In scan shift that tree hangs on the ``clk`` tree through the mux, and its shift links get their hold repair under the shift constraints. The tree is built of LVT buffers under a skew bound of 40 ps and a slew aim of 70 ps at SS.
+
+==========================================  ============  ============
+Figure (run top-14, extracted)              SS            FF
+==========================================  ============  ============
+mean clock arrival at the top's registers   360.9 ps      213.3 ps
+arrival at the tiles' ``clk`` pins          185 to 193    108 to 114
+the tiles' registers against that mean      -7 to +1 ps   -2 to +5 ps
+==========================================  ============  ============
 
 Power grid
 ----------
@@ -143,16 +164,16 @@ Check
 
 ``make top-report`` analyses the grid of the placed top with the bump points of ``make top-sources`` as sources, each tile drawing 30.7 mW (the planning current at 0.7 V) and the top's cells their vectorless power (18.0 mW). M8 and M9 take the sign-off figure of 0.4 ohm a square, since the kit gives them no resistance.
 
-=========================================  ===========  ========
-Point (run top-9)                          Drop         Share
-=========================================  ===========  ========
-worst tile supply pin (``u_tile2``)        4.4 mV       0.63%
-worst cell of the top (tail estimator)     11.6 mV      1.66%
-average of the top's cells                 3.0 mV       0.43%
-budget of the top                          12.6 mV      1.80%
-=========================================  ===========  ========
+=========================================  ===========  ===========  ========
+Point                                      Run top-9    Run top-14   Budget
+=========================================  ===========  ===========  ========
+worst tile supply pin (``u_tile2``)        4.4 mV       4.4 mV
+worst cell of the top (tail estimator)     11.6 mV      11.4 mV
+average of the top's cells                 3.0 mV       3.0 mV
+budget of the top                                                    12.6 mV
+=========================================  ===========  ===========  ========
 
-These figures are estimates. The peak workload's own power decides, through the sign-off drop analysis at both levels. The worst cell stands in the top rows of the spine above column 2, where the tail estimator is densest, and it comes within 1 mV of the budget. M5 straps in the spine rows are the remedy if the workload's power confirms it. M6 straps would close the M6 tracks that the spine height counts on.
+These figures are estimates at planning power. The worst cell stands in the top rows of the spine above column 2, where the tail estimator is densest, and it comes within 1.2 mV of the budget. The peak workload's own power decides, through the sign-off drop analysis at both levels. On the routed top of run top-14 that analysis, with the tiles at the 17.66 mW of their own run and the top at 157.98 mW in all, found 6.41 mV (0.92%) on VDD at a clock buffer of the spine and 6.03 mV (0.86%) on VSS, against the top's 1.8%. M5 straps in the spine rows are therefore not needed. M6 straps would close the M6 tracks that the spine height counts on.
 
 Feed points
 ~~~~~~~~~~~

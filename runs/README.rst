@@ -25,11 +25,14 @@ tile-4   mlse_tile  de9eaa4     routed       0 (+32.9)   0         0 (+2.4)   0 
 tile-5   mlse_tile  de9eaa4     routed       0 (+26.0)   0         0 (+4.0)   0         0        5,465       Tile routing and sign-off
 tile-6   mlse_tile  de9eaa4     routed       0 (+32.1)   0         0 (+2.5)   0         0        5,468       Tile routing and sign-off
 tile-7   mlse_tile  de9eaa4     routed       0 (+31.1)   0         0 (+1.8)   0         0        5,468       Tile routing and sign-off
-top-11   mlse_top   de9eaa4     routed       0 (+64.0)   0         0 (+5.3)   232       4        not read    Top clock tree and first routing pass
+top-11   mlse_top   de9eaa4     routed       0 (+64.0)   0         0 (+5.3)   0         4        4,590       Top routing and sign-off
+top-12   mlse_top   de9eaa4     routed       0 (+62.4)   0         0 (+3.2)   0         0        4,590       Top routing and sign-off
+top-13   mlse_top   de9eaa4     routed       0 (+62.1)   0         0 (+4.4)   0         0        3,440       Top routing and sign-off
+top-14   mlse_top   de9eaa4     routed       0 (+34.2)   0         0 (+8.0)   0         0        3,401       Top routing and sign-off
 =======  =========  ==========  ===========  ==========  ========  =========  ========  =======  ==========  ======================
 
 The area of a synthesis run is the netlist's cell area. That of a placed run includes the tap cells. The top's area is its own logic, with the tiles as black boxes. Run tile-0 was made on an uncommitted version of the RTL at five engines a tile, and is kept only for its cell count. Run tile-1 had the transmit-bus pins on M4 and M6 and tile-2 on M4 alone. Runs top-1 and top-2 are the top's flow on the views of tile-1 and tile-2, stopped at the floorplan and at scan stitching. Runs top-3 to top-10 are the top's flow through placement on the views of tile-2, and their overflow is the global route's total over capacity on all layers.
 
 Runs tile-3 to tile-7 are routed and timed by the flow on extracted wires. Their hold is the worse of the slow and the fast corner, their overflow is that of the global route whose guides the router followed, and their DRC count is the router's. Their area counts taps, the clock tree and every repair and hold cell, but no fill. Tile-3 had no port buffers and 3 ps of hold margin, tile-4 a BUFx2 at each bare port, tile-5 an HB1xp67 there, padded gates and 5 ps, tile-6 the clock trunk on M5 and M6 and 4 ps, and tile-7 no router wiring on M1. The sign-off figures of these runs are in their record.
 
-Run top-11 is the top's clock tree and a first routing pass on the views of tile-7. Its timing is the flow's at global route, its overflow that of the global route it ended with, and its DRC count the router's. It did not close and was not signed off.
+Runs top-11 to top-14 are the top's flow through routing on the views of tile-7. Their hold is the worse of the slow and the fast corner, their overflow that of the global route whose guides the router followed, and their DRC count the router's. Their area is the top's own cells with taps and without fill. Run top-11 is timed at global route, the others on extracted wires. Top-11 routed on M1 to M7 and did not close, top-12 left M1 to pin access and moved the pins that the router reached from the next track, top-13 turned off the router's cures of nets over the tiles, fixed the tiles' scan port buffers in the spine and repaired hold in scan shift, and top-14 ended every chain on a register of ``clk`` and gave the rails' via stacks the cut pitch of the V6 rule. The sign-off figures of these runs are in their record.

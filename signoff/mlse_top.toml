@@ -31,6 +31,13 @@ name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.235]
 
+# no register of the map has a field above bit 23, and the map is word-addressed
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]",
+  "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "the apb byte-address bits 1:0 and write-data bits 31:24 reach no register, as the interface's register map defines them"
+
 [[macro]]
 name = "mlse_tile"
 lef = "build/mlse_tile/mlse_tile.lef"

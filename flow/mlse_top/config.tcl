@@ -36,6 +36,7 @@ set placement_density 0.55
 set spine_registers spine_col*
 # a spine register takes a row further from the middle rather than move one row height along it
 set spine_row_cost 270
+set port_buffer_rows 6
 
 # clock tree, slew in ps at the slow corner
 set clock_wire_layers {M6 M5}
@@ -45,7 +46,14 @@ set clock_max_skew 40
 set clock_max_slew 70
 
 # timing repair
-set hold_margin 5
+# the routed and extracted wires took up to 5.7 ps of hold at FF from what the global routes promised (input ports
+# into the framer), and up to 9 ps on the shift links into and out of the apb registers. Scan shift is repaired to
+# the same margin, since a larger one there padded 1,547 functional paths that the functional repair had closed
+set hold_margin 10
+# setup slack that hold repair keeps. Without it the delay cells on the tail estimator's adder outputs left +2 ps
+set hold_setup_margin 30
+# percent of each slew limit kept in hand, since the extracted wires read up to 5% slower than the global routes
+set slew_margin 10
 set hold_cells {HB*_ASAP7_75t_L}
 
 # routing: signals up to M7, and M8 and M9 are left to the supply. The spine was sized against the router's own

@@ -3,11 +3,13 @@ source flow/common/corners.tcl
 source flow/mlse_top/config.tcl
 source flow/mlse_top/query.tcl
 source $::env(PNR_HOOKS)
+source $::env(TOP_PNR_HOOKS)
 read_corner_libraries
 read_db $::env(RESULTS_DIR)/8_placed.odb
 read_constraints $::env(SDC_FILE)
 set_parasitics_model
 set_dont_use $::env(DONT_USE_CELLS)
+skip_block_noise_repair
 
 # the edge-column fences served global placement. The tree builder keeps its own cells out of a fence, which put the
 # columns' leaf buffers in the spine, 70 to 90 um from their registers at 256 ps of slew. The fences are removed first
@@ -37,12 +39,12 @@ estimate_parasitics -placement
 report_stage 9_tree
 report_tile_clocks 9_tree
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup
 
 # delay cells are barred with the weakest cells and freed for hold alone, where they cost less area than buffers
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}[hold_repair_options]
 
 detailed_placement
 check_placement -verbose

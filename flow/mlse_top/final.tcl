@@ -3,6 +3,7 @@ source flow/common/corners.tcl
 source flow/mlse_top/config.tcl
 source flow/mlse_top/query.tcl
 source $::env(PNR_HOOKS)
+source $::env(TOP_PNR_HOOKS)
 read_corner_libraries
 read_db $::env(RESULTS_DIR)/11_route.odb
 

@@ -22,9 +22,10 @@ add_pdn_stripe -grid top -layer M8 -width $upper_width -pitch $upper_pitch -spac
 add_pdn_stripe -grid top -layer M9 -width $upper_width -pitch $upper_pitch -spacing [dict get $grid upper_spacing] \
   -offset [dict get $grid m9_offset] -starts_with POWER
 
-# cut pitches that keep the deck's via spacing above M6
+# cut pitches that keep the deck's via spacing from M6 up. The rails' stacks to M7 also end in V6 arrays across the
+# strap, whose default pitch left 27,208 V6 spacing markers (45 nm wanted)
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -258,7 +258,7 @@ proc enable_tree {net level} {
     if {![$iterm isInputSignal]} continue
     incr fanout
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal]} continue
         lassign [enable_tree [$output getNet] [expr {$level + 1}]] below_pins below_fanout below_level
@@ -366,4 +366,34 @@ proc move_jogged_pins {layer} {
     }
   }
   return $moved
+}
+
+# the buffer that buffer_ports gave a port, if any
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    return ""
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    return ""
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
+proc leads_to_tile {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }

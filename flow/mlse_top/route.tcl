@@ -3,7 +3,8 @@ source flow/common/corners.tcl
 source flow/mlse_top/config.tcl
 source flow/mlse_top/query.tcl
 source $::env(PNR_HOOKS)
-open_clocked_stage 10_groute {estimate_parasitics -global_routing}
+source $::env(TOP_PNR_HOOKS)
+open_clocked_stage 10_shift {estimate_parasitics -global_routing}
 
 set reports $::env(RESULTS_DIR)/reports
 detailed_route -bottom_routing_layer $routing_bottom_layer -top_routing_layer $routing_top_layer \
@@ -16,13 +17,16 @@ proc router_violations {file} {
   return $count
 }
 
-# pins reached from the next track move onto it once, and their nets are routed again. A net whose pin moved
-# twice was left open, so later rounds only route again what the checker marks
-set moved [move_jogged_pins $north_south_layer]
+# where the first route leaves violations, pins reached from the next track move onto it once and their nets are
+# routed again. A net whose pin moved twice was left open, so later rounds only route again what the checker marks
+set violations [router_violations $reports/11_route_first_drc.rpt]
 set file [open $reports/11_route_rounds.txt w]
-puts $file "first route: [router_violations $reports/11_route_first_drc.rpt] router violations"
-puts $file "[llength $moved] pins moved one track onto their wire: $moved"
-for {set round 1} {$round <= 3} {incr round} {
+puts $file "first route: $violations router violations"
+if {$violations} {
+  set moved [move_jogged_pins $north_south_layer]
+  puts $file "[llength $moved] pins moved one track onto their wire: $moved"
+}
+for {set round 1} {$violations && $round <= 3} {incr round} {
   detailed_route -bottom_routing_layer $routing_bottom_layer -top_routing_layer $routing_top_layer \
     -output_drc $reports/11_route_drc.rpt -verbose 1
   set violations [router_violations $reports/11_route_drc.rpt]

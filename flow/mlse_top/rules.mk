@@ -40,11 +40,13 @@ $(eval $(call top_stage,8_placed,place,$(TOP_BUILD)/7_stitch.odb))
 
 # behind the clock tree every stage repairs and reports the slow and the fast corner together, the tile by its fast view
 TILE_FAST_LIB ?= $(TILE)/mlse_tile_fast.lib
-TOP_CLOCKED := FAST_LIB_FILES="$(call corner_libs,FF) $(TILE_FAST_LIB)" PNR_HOOKS=$(PNR_HOOKS)
-TOP_CLOCKED_FLOW := flow/common/corners.tcl $(PNR_HOOKS) $(TILE_FAST_LIB)
+TOP_PNR_HOOKS := tools/pnr_top_hooks.tcl
+TOP_CLOCKED := FAST_LIB_FILES="$(call corner_libs,FF) $(TILE_FAST_LIB)" PNR_HOOKS=$(PNR_HOOKS) TOP_PNR_HOOKS=$(TOP_PNR_HOOKS)
+TOP_CLOCKED_FLOW := flow/common/corners.tcl $(PNR_HOOKS) $(TOP_PNR_HOOKS) $(TILE_FAST_LIB)
 $(eval $(call top_stage,9_cts,cts,$(TOP_BUILD)/8_placed.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
 $(eval $(call top_stage,10_groute,groute,$(TOP_BUILD)/9_cts.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
-$(eval $(call top_stage,11_route,route,$(TOP_BUILD)/10_groute.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
+$(eval $(call top_stage,10_shift,shift,$(TOP_BUILD)/10_groute.odb constraints/mlse_top.shift.sdc $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED) SDC_FILE=constraints/mlse_top.shift.sdc))
+$(eval $(call top_stage,11_route,route,$(TOP_BUILD)/10_shift.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
 $(eval $(call top_stage,12_final,final,$(TOP_BUILD)/11_route.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
 
 .PHONY: top-synth top-report top-image top-sources check-floorplan check-slvt

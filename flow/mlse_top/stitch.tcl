@@ -44,6 +44,7 @@ if {$count > $top_chains * $scan_chain_limit} {
 # across the strip's narrow side, so both its ends lie at one end of the strip: toward the centre for a strip of the
 # spine, and at the north end for a strip of an edge column, which is taller than wide
 set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set core_clock [[$block findBTerm clk] getNet]
 set registers [lsort -integer -index 0 $registers]
 set file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $file "chain\tlength\tfirst\tlast"
@@ -72,13 +73,15 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
   set returning [lsort -integer $back -index $along [lrange $strip $half end]]
   set order [lmap entry [concat $outgoing $returning] {lindex $entry 2}]
 
-  # a chain must not end on the first stage of a synchroniser
+  # a chain ends on a register of the core clock that is no first stage of a synchroniser, since an apb register
+  # there hands its pclk data to a port timed on clk
   set last [expr {[llength $order] - 1}]
   for {set pick $last} {$pick >= 0} {incr pick -1} {
-    if {![matches_any [[lindex $order $pick] getName] $scan_chain_no_end]} break
+    set inst [lindex $order $pick]
+    if {![matches_any [$inst getName] $scan_chain_no_end] && [[$inst findITerm CLK] getNet] eq $core_clock} break
   }
   if {$pick < 0} {
-    error "chain $chain holds only synchroniser first stages"
+    error "chain $chain holds no register that may end it"
   }
   if {$pick != $last} {
     set moved [lindex $order $pick]
