@@ -239,13 +239,23 @@ module mlse_tile
   end
 
 `ifndef SYNTHESIS
-  // checks start once the reset has acted, since the power-up state is arbitrary
+  // checks start once the reset has been low for eight cycles in a row. The
+  // reset reaches the tile through four stages without a reset of their own,
+  // whose power-up values can make a shorter low pulse before the real one
+  logic [3:0] reset_cycles;
   logic reset_seen;
 
+  initial reset_cycles = '0;
   initial reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!tile_rst_n) begin
+    if (tile_rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 4'd15) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+
+    if (reset_cycles >= 4'd7) begin
       reset_seen <= 1'b1;
     end
   end
