@@ -99,10 +99,11 @@ tile-synth: $(TILE)/1_synth.v
 # abstract and timing views for the top from the routed tile, one corner a session
 TILE_VIEWS := $(TILE)/mlse_tile.lef $(foreach view,slow typical fast,$(TILE)/mlse_tile_$(view).lib)
 tile-views: $(TILE_VIEWS)
-$(TILE_VIEWS) &: $(TILE)/12_final.odb flow/mlse_tile/views.tcl
-	$(TILE_ENV) VIEW=slow $(PNR_RUN) -log $(TILE)/views_slow.log flow/mlse_tile/views.tcl > /dev/null
-	$(TILE_ENV) VIEW=typical LIB_FILES="$(call corner_libs,TT)" $(PNR_RUN) -log $(TILE)/views_typical.log flow/mlse_tile/views.tcl > /dev/null
-	$(TILE_ENV) VIEW=fast LIB_FILES="$(call corner_libs,FF)" $(PNR_RUN) -log $(TILE)/views_fast.log flow/mlse_tile/views.tcl > /dev/null
+$(eval $(call content_stamp,$(TILE)/views.sum,$(TILE)/12_final.odb flow/common/views.tcl $(TILE_SDC),$(PNR_RUN) $(TILE_SETTINGS)))
+$(TILE_VIEWS) &: $(TILE)/views.sum
+	$(TILE_ENV) VIEW=slow $(PNR_RUN) -log $(TILE)/views_slow.log flow/common/views.tcl > /dev/null
+	$(TILE_ENV) VIEW=typical LIB_FILES="$(call corner_libs,TT)" $(PNR_RUN) -log $(TILE)/views_typical.log flow/common/views.tcl > /dev/null
+	$(TILE_ENV) VIEW=fast LIB_FILES="$(call corner_libs,FF)" $(PNR_RUN) -log $(TILE)/views_fast.log flow/common/views.tcl > /dev/null
 
 tile-report: $(TILE)/8_placed.odb
 	$(TILE_ENV) $(PNR_RUN) -log $(TILE)/report.log flow/mlse_tile/report.tcl > /dev/null
@@ -174,3 +175,37 @@ validate:
 clean:
 	rm -rf $(TILE) $(TOP_BUILD) $(BUILD)/flow
 -include scripts/checks.mk
+
+# hand-off of both levels: GDS, abstract, a timing view a corner, netlist, parasitics, constraints by mode and drop maps
+HANDOFF := $(BUILD)/handoff
+
+# $(1) design, $(2) results folder, $(3) environment of the level, $(4) sign-off folder
+define handoff_level
+	@mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	cp $(2)/12_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/12_final.spef $(HANDOFF)/$(1)/$(1).spef
+	for mode in func shift; do \
+	  $(3) SDC_FILE=constraints/$(1).$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/$(1).$$mode.sdc \
+	    $(PNR_RUN) -log $(HANDOFF)/$(1)/sdc_$$mode.log flow/common/sdc.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/ir_map.py $(4)/ir $(HANDOFF)/$(1)
+endef
+
+.PHONY: handoff
+handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
+	$(call handoff_level,mlse_tile,$(TILE),$(TILE_ENV),$(BUILD)/signoff_tile)
+	$(call handoff_level,mlse_top,$(TOP_BUILD),$(TOP_ENV),$(BUILD)/signoff_top)
+
+# every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the hand-off.
+# the top's sign-off reads the tile's, so the levels run one after the other
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-gds tile-views
+	$(MAKE) tile-signoff
+	$(MAKE) top-gds top-views
+	$(MAKE) top-signoff
+	tests/xcheck.sh
+	$(MAKE) tile-checks top-checks scan-shift-tile scan-shift-top flat-timing
+	$(MAKE) handoff

@@ -107,3 +107,13 @@ top-checks: $(TOP_BUILD)/12_final.odb
 # the whole sign-off of the routed top on the tiles' views and GDS, which takes up to an hour
 top-signoff: $(TOP_BUILD)/12_final.odb $(TOP_BUILD)/final.gds $(TILE_VIEWS)
 	$(SIGNOFF) run signoff/mlse_top.toml --out $(BUILD)/signoff_top
+
+# abstract and timing views of the routed top for chip integration, one corner a session, each with the tile's view of its corner
+TOP_VIEWS := $(TOP_BUILD)/mlse_top.lef $(foreach view,slow typical fast,$(TOP_BUILD)/mlse_top_$(view).lib)
+.PHONY: top-views
+top-views: $(TOP_VIEWS)
+$(eval $(call content_stamp,$(TOP_BUILD)/views.sum,$(TOP_BUILD)/12_final.odb flow/common/views.tcl $(TOP_SDC) $(TILE_VIEWS),$(PNR_RUN) $(TOP_SETTINGS)))
+$(TOP_VIEWS) &: $(TOP_BUILD)/views.sum
+	$(TOP_ENV) VIEW=slow $(PNR_RUN) -log $(TOP_BUILD)/views_slow.log flow/common/views.tcl > /dev/null
+	$(TOP_ENV) VIEW=typical LIB_FILES="$(call corner_libs,TT) $(TILE)/mlse_tile_typical.lib" $(PNR_RUN) -log $(TOP_BUILD)/views_typical.log flow/common/views.tcl > /dev/null
+	$(TOP_ENV) VIEW=fast LIB_FILES="$(call corner_libs,FF) $(TILE_FAST_LIB)" $(PNR_RUN) -log $(TOP_BUILD)/views_fast.log flow/common/views.tcl > /dev/null
