@@ -40,6 +40,16 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# $(1) level, $(2) its results folder, $(3) its environment, $(4) its settings, $(5) what every stage of the level
+# reads, $(6) stage, $(7) script in flow/mlse_$(1), $(8) what the stage reads, $(9) settings of the stage's own
+define layout_stage
+$(eval $(call content_stamp,$(2)/$(6).sum,flow/mlse_$(1)/$(7).tcl $(8) $(5),$(strip $(PNR_RUN) $(4) $(9))))
+$(2)/$(6).odb: $(2)/$(6).sum
+	$(3) $(9) $$(PNR_RUN) -log $(2)/$(6).log flow/mlse_$(1)/$(7).tcl > /dev/null
+.PHONY: $(1)-$(7)
+$(1)-$(7): $(2)/$(6).odb
+endef
+
 # tile
 TILE := $(BUILD)/mlse_tile
 TILE_JSON := designs/mlse_tile.json
@@ -57,13 +67,7 @@ $(TILE)/1_synth.v: $(TILE)/1_synth.sum
 	@$(SYNTH_SUMMARY) $(TILE)/1_synth.log
 
 # $(1) stage, $(2) script in flow/mlse_tile, $(3) what the stage reads, $(4) settings of the stage's own
-define tile_stage
-$(eval $(call content_stamp,$(TILE)/$(1).sum,flow/mlse_tile/$(2).tcl $(3) $(TILE_FLOW) $(TILE_SDC),$(strip $(PNR_RUN) $(TILE_SETTINGS) $(4))))
-$(TILE)/$(1).odb: $(TILE)/$(1).sum
-	$(TILE_ENV) $(4) $$(PNR_RUN) -log $(TILE)/$(1).log flow/mlse_tile/$(2).tcl > /dev/null
-.PHONY: tile-$(2)
-tile-$(2): $(TILE)/$(1).odb
-endef
+tile_stage = $(call layout_stage,tile,$(TILE),$(TILE_ENV),$(TILE_SETTINGS),$(TILE_FLOW) $(TILE_SDC),$(1),$(2),$(3),$(4))
 
 $(eval $(call tile_stage,2_floorplan,floorplan,$(TILE)/1_synth.v))
 $(eval $(call tile_stage,3_pins,pins,$(TILE)/2_floorplan.odb))
@@ -99,7 +103,7 @@ tile-synth: $(TILE)/1_synth.v
 # abstract and timing views for the top from the routed tile, one corner a session
 TILE_VIEWS := $(TILE)/mlse_tile.lef $(foreach view,slow typical fast,$(TILE)/mlse_tile_$(view).lib)
 tile-views: $(TILE_VIEWS)
-$(eval $(call content_stamp,$(TILE)/views.sum,$(TILE)/12_final.odb flow/common/views.tcl $(TILE_SDC),$(PNR_RUN) $(TILE_SETTINGS)))
+$(eval $(call content_stamp,$(TILE)/views.sum,$(TILE)/12_final.odb flow/common/views.tcl flow/common/flow.tcl $(TILE_SDC),$(PNR_RUN) $(TILE_SETTINGS)))
 $(TILE_VIEWS) &: $(TILE)/views.sum
 	$(TILE_ENV) VIEW=slow $(PNR_RUN) -log $(TILE)/views_slow.log flow/common/views.tcl > /dev/null
 	$(TILE_ENV) VIEW=typical LIB_FILES="$(call corner_libs,TT)" $(PNR_RUN) -log $(TILE)/views_typical.log flow/common/views.tcl > /dev/null

@@ -62,17 +62,64 @@ proc set_parasitics_model {} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
 
-proc open_stage {previous} {
+proc open_netlist {name} {
+  read_technology
   read_libraries
+  read_verilog $::env(RESULTS_DIR)/$name.v
+  link_design $::env(DESIGN_NAME)
+  read_constraints $::env(SDC_FILE)
+  check_constrained
+}
+
+proc open_stage {previous {reader read_libraries}} {
+  $reader
   read_db $::env(RESULTS_DIR)/$previous.odb
   read_constraints $::env(SDC_FILE)
   set_parasitics_model
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# the port delays count from the mean clock arrival once the tree stands
+proc read_clocked_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 proc save_stage {name} {
   write_db $::env(RESULTS_DIR)/$name.odb
   write_def $::env(RESULTS_DIR)/$name.def
+}
+
+# legal placement, the checks of a placed design, and its netlist without the taps
+proc finish_placement {stage} {
+  global_connect
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+
+  check_constrained
+  check_supplies
+  check_macros
+  save_stage $stage
+  write_verilog -remove_cells $::tap_master $::env(RESULTS_DIR)/$stage.v
+}
+
+# extraction drops the router's patches, so a routed stage is saved before it
+proc extract_spef {file} {
+  set_parasitics_model
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $file
+}
+
+proc find_site {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  error "no library holds the site $name"
 }
 
 proc scan_twin {master} {
@@ -85,6 +132,34 @@ proc scan_twin {master} {
 proc area_um2 {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# cells of the design's own logic, the hardened blocks apart. flip-flops are counted by name, which leaves out the
+# clock gates that sequential takes in
+proc count_cells {} {
+  set counts [dict create cells 0 flip_flops 0 sequential 0 slvt 0 taps 0 cell_area 0.0 tap_area 0.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} continue
+    if {$name eq $::tap_master} {
+      dict incr counts taps
+      dict set counts tap_area [expr {[dict get $counts tap_area] + [area_um2 $master]}]
+      continue
+    }
+    dict incr counts cells
+    dict set counts cell_area [expr {[dict get $counts cell_area] + [area_um2 $master]}]
+    if {[string match *_SL $name]} {
+      dict incr counts slvt
+    }
+    if {[string match SDFH* $name] || [string match DFF* $name]} {
+      dict incr counts flip_flops
+    }
+    if {[$master isSequential]} {
+      dict incr counts sequential
+    }
+  }
+  return $counts
 }
 
 proc check_constrained {} {

@@ -38,6 +38,8 @@ set clock_max_slew 70
 # timing repair
 set hold_margin 4
 set hold_cells {HB*_ASAP7_75t_L}
+set design_repair {}
+set hold_repair [list -hold_margin $hold_margin]
 
 # routing
 set routing_adjustment 0.2

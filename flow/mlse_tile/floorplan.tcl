@@ -1,12 +1,6 @@
 source flow/common/flow.tcl
 source flow/mlse_tile/config.tcl
-
-read_technology
-read_libraries
-read_verilog $::env(RESULTS_DIR)/1_synth.v
-link_design $::env(DESIGN_NAME)
-read_constraints $::env(SDC_FILE)
-check_constrained
+open_netlist 1_synth
 
 # core from the cell area after the scan swap, which will be about 48 percent of it
 set block [ord::get_db_block]
@@ -23,10 +17,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$cell_area / $utilisation_after_scan}]
 
-foreach lib [[ord::get_db] getLibs] {
-  set site_master [$lib findSite $site]
-  if {$site_master ne "NULL"} break
-}
+set site_master [find_site $site]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]

@@ -20,14 +20,5 @@ foreach bterm [$block getBTerms] {
     insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -buffer_name port_buffer -net_name port_net
   }
 }
-global_connect
 
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-check_constrained
-check_supplies
-check_macros
-save_stage 8_placed
-write_verilog -remove_cells $tap_master $::env(RESULTS_DIR)/8_placed.v
+finish_placement 8_placed

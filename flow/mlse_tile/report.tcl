@@ -16,34 +16,17 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/placed_hold.txt
 report_logic_depth_histogram > $reports/placed_depth.txt
 
-# cells, registers, threshold flavours and utilisation
-set counts [dict create cells 0 registers 0 slvt 0 taps 0]
-set areas [dict create cells 0.0 taps 0.0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {$name eq $tap_master} {
-    dict incr counts taps
-    dict set areas taps [expr {[dict get $areas taps] + [area_um2 $master]}]
-    continue
-  }
-  dict incr counts cells
-  dict set areas cells [expr {[dict get $areas cells] + [area_um2 $master]}]
-  if {[string match *_SL $name]} {
-    dict incr counts slvt
-  }
-  if {[string match SDFH* $name] || [string match DFF* $name]} {
-    dict incr counts registers
-  }
-}
+# cells, flip-flops, threshold flavours and utilisation
+set counts [count_cells]
+set area [expr {[dict get $counts cell_area] + [dict get $counts tap_area]}]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set file [open $reports/placed_cells.txt w]
 puts $file [format "core %.3f x %.3f um, %.1f um2" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $core_area]
-puts $file [format "cells %d, registers %d, taps %d" [dict get $counts cells] [dict get $counts registers] [dict get $counts taps]]
-puts $file [format "cell area %.1f um2, with taps %.1f um2" [dict get $areas cells] [expr {[dict get $areas cells] + [dict get $areas taps]}]]
-puts $file [format "utilisation %.1f %%" [expr {100 * ([dict get $areas cells] + [dict get $areas taps]) / $core_area}]]
+puts $file [format "cells %d, registers %d, taps %d" [dict get $counts cells] [dict get $counts flip_flops] [dict get $counts taps]]
+puts $file [format "cell area %.1f um2, with taps %.1f um2" [dict get $counts cell_area] $area]
+puts $file [format "utilisation %.1f %%" [expr {100 * $area / $core_area}]]
 puts $file [format "slvt %.1f %% of cells" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 close $file
 

@@ -55,6 +55,8 @@ set hold_setup_margin 30
 # percent of each slew limit kept in hand, since the extracted wires read up to 5% slower than the global routes
 set slew_margin 10
 set hold_cells {HB*_ASAP7_75t_L}
+set design_repair [list -slew_margin $slew_margin]
+set hold_repair [list -hold_margin $hold_margin -setup_margin $hold_setup_margin]
 
 # routing: signals up to M7, and M8 and M9 are left to the supply. The spine was sized against the router's own
 # capacities, and a 20% derating of M2 to M7 overflowed its horizontal layers by 1,194 tracks

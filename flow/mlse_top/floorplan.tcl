@@ -1,13 +1,7 @@
 source flow/common/flow.tcl
 source flow/mlse_top/config.tcl
 source flow/mlse_top/query.tcl
-
-read_technology
-read_libraries
-read_verilog $::env(RESULTS_DIR)/1_synth.v
-link_design $::env(DESIGN_NAME)
-read_constraints $::env(SDC_FILE)
-check_constrained
+open_netlist 1_synth
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,11 +23,7 @@ if {$channel > $channel_max} {
 }
 
 # the tile halo closes the channels. each edge column keeps rows one M7 pitch wide, so a strap of each net crosses them
-foreach lib [[ord::get_db] getLibs] {
-  set site_master [$lib findSite $site]
-  if {$site_master ne "NULL"} break
-}
-set row_height [expr {double([$site_master getHeight]) / $dbu}]
+set row_height [expr {double([[find_site $site] getHeight]) / $dbu}]
 set margin $row_height
 set halo_x [expr {ceil($channel / 2.0 * 1000) / 1000.0 + 0.054}]
 set column [expr {ceil(($margin + $halo_x + $m7_pitch + $m7_width) * 2) / 2.0}]

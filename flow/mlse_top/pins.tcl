@@ -124,34 +124,13 @@ proc place_facing {edge bterms targets low high} {
   }
 }
 
-# tile pin that a port reaches, directly or through the edge registers and their buffers
-proc tile_pin {net depth} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return $iterm
-    }
-  }
-  if {$depth == 0} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [string match CLK* [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    foreach other [$inst getITerms] {
-      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-        set found [tile_pin [$other getNet] [expr {$depth - 1}]]
-        if {$found ne ""} {
-          return $found
-        }
-      }
-    }
-  }
-  return ""
+proc data_input {iterm} {
+  expr {[$iterm isInputSignal] && ![string match CLK* [[$iterm getMTerm] getName]]}
 }
 
-proc driver_tile_pin {net depth} {
+# tile pin that a port reaches, directly or through the edge registers and their buffers, toward the loads of an input
+# port or the drivers of an output
+proc tile_pin {net toward depth} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
       return $iterm
@@ -161,15 +140,12 @@ proc driver_tile_pin {net depth} {
     return ""
   }
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
+    if {$toward eq "loads" ? ![data_input $iterm] : ![$iterm isOutputSignal]} continue
     foreach other [[$iterm getInst] getITerms] {
-      if {[$other isInputSignal] && [$other getNet] ne "NULL" && ![string match CLK* [[$other getMTerm] getName]]} {
-        set found [driver_tile_pin [$other getNet] [expr {$depth - 1}]]
-        if {$found ne ""} {
-          return $found
-        }
+      if {[$other getNet] eq "NULL" || ($toward eq "loads" ? ![$other isOutputSignal] : ![data_input $other])} continue
+      set found [tile_pin [$other getNet] $toward [expr {$depth - 1}]]
+      if {$found ne ""} {
+        return $found
       }
     }
   }
@@ -192,11 +168,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
     continue
   }
-  if {[$bterm getIoType] eq "INPUT"} {
-    set iterm [tile_pin $net 3]
-  } else {
-    set iterm [driver_tile_pin $net 3]
-  }
+  set iterm [tile_pin $net [expr {[$bterm getIoType] eq "INPUT" ? "loads" : "drivers"}] 3]
   if {$iterm eq "" || ![regexp {^(scan_in|scan_out|txb_in|txb_out)} [[$iterm getMTerm] getName] -> kind]} {
     continue
   }

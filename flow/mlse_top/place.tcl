@@ -6,17 +6,7 @@ open_stage 7_stitch
 estimate_parasitics -placement
 repair_design
 join_regions
-global_connect
-
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-check_constrained
-check_supplies
-check_macros
-save_stage 8_placed
-write_verilog -remove_cells $tap_master $::env(RESULTS_DIR)/8_placed.v
+finish_placement 8_placed
 
 estimate_parasitics -placement
 file mkdir $::env(RESULTS_DIR)/reports

@@ -249,47 +249,6 @@ proc report_tile_clocks {stage} {
   }
 }
 
-# scan enable pins of the top's scan flip-flops and of the tiles, and the buffer levels above them
-proc enable_tree {net level} {
-  set pins 0
-  set fanout 0
-  set deepest $level
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    incr fanout
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal]} continue
-        lassign [enable_tree [$output getNet] [expr {$level + 1}]] below_pins below_fanout below_level
-        incr pins $below_pins
-        set fanout [expr {max($fanout, $below_fanout)}]
-        set deepest [expr {max($deepest, $below_level)}]
-      }
-    } elseif {[[$iterm getMTerm] getName] in {SE scan_en}} {
-      incr pins
-    }
-  }
-  list $pins $fanout $deepest
-}
-
-proc report_enable_tree {port stage} {
-  set block [ord::get_db_block]
-  lassign [enable_tree [[$block findBTerm $port] getNet] 0] pins fanout levels
-  set enables 0
-  foreach inst [$block getInsts] {
-    if {[$inst findITerm SE] ne "NULL" || ([[$inst getMaster] isBlock] && [$inst findITerm $port] ne "NULL")} {
-      incr enables
-    }
-  }
-  set file [open $::env(RESULTS_DIR)/reports/${stage}_$port.txt w]
-  puts $file "$port: $pins of $enables enable pins through $levels buffer levels, largest fanout $fanout"
-  close $file
-  if {$levels == 0 || $pins != $enables} {
-    error "$port reaches $pins of $enables enable pins through $levels levels of buffers"
-  }
-}
-
 # after the tree the timer lists an input port that drives nothing (apb_addr[1:0] and apb_wdata[31:24], which the
 # register map ignores) as an unconstrained endpoint once its delay counts from a reference pin. Sign-off's timer does
 # not, so only those ports are let through

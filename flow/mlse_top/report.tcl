@@ -18,29 +18,11 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
   > $reports/placed_setup_paths.txt
 
 # cells of the top's own logic, the tiles apart
-set counts [dict create cells 0 registers 0 slvt 0 taps 0]
-set areas [dict create cells 0.0 taps 0.0]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set name [$master getName]
-  if {[$master isBlock]} continue
-  if {$name eq $tap_master} {
-    dict incr counts taps
-    dict set areas taps [expr {[dict get $areas taps] + [area_um2 $master]}]
-    continue
-  }
-  dict incr counts cells
-  dict set areas cells [expr {[dict get $areas cells] + [area_um2 $master]}]
-  if {[string match *_SL $name]} {
-    dict incr counts slvt
-  }
-  if {[$master isSequential]} {
-    dict incr counts registers
-  }
-}
+set counts [count_cells]
 set file [open $reports/placed_cells.txt w]
-puts $file [format "cells %d, registers %d, taps %d" [dict get $counts cells] [dict get $counts registers] [dict get $counts taps]]
-puts $file [format "cell area %.1f um2, with taps %.1f um2" [dict get $areas cells] [expr {[dict get $areas cells] + [dict get $areas taps]}]]
+puts $file [format "cells %d, registers %d, taps %d" [dict get $counts cells] [dict get $counts sequential] [dict get $counts taps]]
+puts $file [format "cell area %.1f um2, with taps %.1f um2" [dict get $counts cell_area] \
+  [expr {[dict get $counts cell_area] + [dict get $counts tap_area]}]]
 puts $file [format "slvt %.1f %% of cells" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
 close $file
 

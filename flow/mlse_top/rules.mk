@@ -22,13 +22,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.sum
 	@grep -h 'FLOW-040' $(TOP_BUILD)/1_synth.log
 
 # $(1) stage, $(2) script in flow/mlse_top, $(3) what the stage reads, $(4) settings of the stage's own
-define top_stage
-$(eval $(call content_stamp,$(TOP_BUILD)/$(1).sum,flow/mlse_top/$(2).tcl $(3) $(TOP_FLOW) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB),$(PNR_RUN) $(TOP_SETTINGS)$(if $(4), $(4))))
-$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).sum
-	$(TOP_ENV) $(4) $$(PNR_RUN) -log $(TOP_BUILD)/$(1).log flow/mlse_top/$(2).tcl > /dev/null
-.PHONY: top-$(2)
-top-$(2): $(TOP_BUILD)/$(1).odb
-endef
+top_stage = $(call layout_stage,top,$(TOP_BUILD),$(TOP_ENV),$(TOP_SETTINGS),$(TOP_FLOW) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB),$(1),$(2),$(3),$(4))
 
 $(eval $(call top_stage,2_floorplan,floorplan,$(TOP_BUILD)/1_synth.v))
 $(eval $(call top_stage,3_pins,pins,$(TOP_BUILD)/2_floorplan.odb))
@@ -112,7 +106,7 @@ top-signoff: $(TOP_BUILD)/12_final.odb $(TOP_BUILD)/final.gds $(TILE_VIEWS)
 TOP_VIEWS := $(TOP_BUILD)/mlse_top.lef $(foreach view,slow typical fast,$(TOP_BUILD)/mlse_top_$(view).lib)
 .PHONY: top-views
 top-views: $(TOP_VIEWS)
-$(eval $(call content_stamp,$(TOP_BUILD)/views.sum,$(TOP_BUILD)/12_final.odb flow/common/views.tcl $(TOP_SDC) $(TILE_VIEWS),$(PNR_RUN) $(TOP_SETTINGS)))
+$(eval $(call content_stamp,$(TOP_BUILD)/views.sum,$(TOP_BUILD)/12_final.odb flow/common/views.tcl flow/common/flow.tcl $(TOP_SDC) $(TILE_VIEWS),$(PNR_RUN) $(TOP_SETTINGS)))
 $(TOP_VIEWS) &: $(TOP_BUILD)/views.sum
 	$(TOP_ENV) VIEW=slow $(PNR_RUN) -log $(TOP_BUILD)/views_slow.log flow/common/views.tcl > /dev/null
 	$(TOP_ENV) VIEW=typical LIB_FILES="$(call corner_libs,TT) $(TILE)/mlse_tile_typical.lib" $(PNR_RUN) -log $(TOP_BUILD)/views_typical.log flow/common/views.tcl > /dev/null

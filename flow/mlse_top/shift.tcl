@@ -10,15 +10,7 @@ open_clocked_stage 10_groute {estimate_parasitics -global_routing}
 # never compare with the rest, and both resets are plain inputs. Chain links into those registers and the reset
 # synchronisers get their hold delay here, on the global routes, from the shift constraints
 report_stage 10_shift_first
-
-global_route -start_incremental
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin {*}[hold_repair_options]
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/reports/10_shift.rpt -verbose
-estimate_parasitics -global_routing
-report_stage 10_shift
+repair_on_global_routes 10_shift repair_hold
 
 check_constrained_clocked
 check_supplies

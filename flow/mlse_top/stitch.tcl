@@ -28,17 +28,8 @@ if {[llength $chain_ports] != $top_chains} {
   error "[llength $chain_ports] scan ports lead to no tile, not $top_chains"
 }
 set chain_ports [lsort -integer -index 0 $chain_ports]
-
-set registers {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend registers [list {*}[center [$inst getBBox]] $inst]
-  }
-}
+set registers [scan_registers $top_chains $scan_chain_limit]
 set count [llength $registers]
-if {$count > $top_chains * $scan_chain_limit} {
-  error "$count scan flip-flops do not fit $top_chains chains of at most $scan_chain_limit"
-}
 
 # equal strips from west to east. a chain runs along its strip in one lane and back in the other, the lanes split
 # across the strip's narrow side, so both its ends lie at one end of the strip: toward the centre for a strip of the
@@ -73,34 +64,9 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
   set returning [lsort -integer $back -index $along [lrange $strip $half end]]
   set order [lmap entry [concat $outgoing $returning] {lindex $entry 2}]
 
-  # a chain ends on a register of the core clock that is no first stage of a synchroniser, since an apb register
-  # there hands its pclk data to a port timed on clk
-  set last [expr {[llength $order] - 1}]
-  for {set pick $last} {$pick >= 0} {incr pick -1} {
-    set inst [lindex $order $pick]
-    if {![matches_any [$inst getName] $scan_chain_no_end] && [[$inst findITerm CLK] getNet] eq $core_clock} break
-  }
-  if {$pick < 0} {
-    error "chain $chain holds no register that may end it"
-  }
-  if {$pick != $last} {
-    set moved [lindex $order $pick]
-    set order [concat [lreplace $order $pick $pick] [list $moved]]
-  }
-
+  # a chain ends on a register of the core clock, since an apb register there hands its pclk data to a port timed on clk
   lassign [lindex $chain_ports $chain] x in out
-  set previous [port_net [$in getName]]
-  foreach inst $order {
-    [$inst findITerm SI] connect $previous
-    set previous [output_net $inst QN]
-  }
-  set old [$out getNet]
-  if {$old ne "NULL"} {
-    $out disconnect
-    remove_dangling $old
-  }
-  $out connect $previous
-  puts $file "[$in getName]\t[llength $order]\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
+  link_chain $file $in $out $order $scan_chain_no_end $core_clock
 }
 close $file
 puts "scan chains: $count flip-flops in $top_chains chains"
