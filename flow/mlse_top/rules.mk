@@ -92,6 +92,11 @@ top-route-image: $(TOP_BUILD)/12_final.odb
 	  LEF_FILES="$(LEF_FILES) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(TOP_BUILD)/image.log 2>&1
 	convert $(TOP_BUILD)/12_final.png -colors 64 PNG8:$(TOP_BUILD)/12_final_small.png
 
+# the picture at the head of the README, the routed top at half that scale
+.PHONY: doc-image
+doc-image: top-route-image
+	convert $(TOP_BUILD)/12_final.png -resize 50% -colors 64 PNG8:doc/layout.png
+
 # floorplan rules, chains and layers of the routed top, and its share of slvt cells
 top-checks: $(TOP_BUILD)/12_final.odb
 	python3 scripts/check_floorplan.py top $(TOP_BUILD)/12_final.def --netlist $(TOP_BUILD)/12_final.v --stage final \

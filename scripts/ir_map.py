@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+"""Drop maps of every supply net from the sign-off command's pin voltage files."""
+import argparse
+import math
+import struct
+import sys
+import zlib
+from pathlib import Path
+
+import numpy
+
+HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
+LONG_SIDE = 1100
+GREY = (128, 128, 128)
+# colour stops from no drop to the worst drop
+STOPS = numpy.array([(0, 0, 96), (0, 96, 255), (0, 200, 120), (255, 230, 0), (255, 0, 0)], dtype=float)
+
+
+class MapError(Exception):
+    pass
+
+
+def read_voltages(path):
+    instances, xs, ys, volts = [], [], [], []
+    with open(path, newline="") as source:
+        header = source.readline()
+        if not header:
+            raise MapError(f"{path}: empty file")
+        if header.rstrip("\r\n") != HEADER:
+            raise MapError(f"{path}: header is {header.strip()!r}, expected {HEADER!r}")
+        for number, line in enumerate(source, start=2):
+            if not line.endswith("\n"):
+                raise MapError(f"{path}:{number}: last line has no line end, the file is truncated")
+            # split from the right, so an instance name with a comma stays whole
+            fields = line.rstrip("\r\n").rsplit(",", 5)
+            if len(fields) != 6 or not fields[0]:
+                raise MapError(f"{path}:{number}: expected 6 fields, got {line.strip()!r}")
+            try:
+                values = [float(field) for field in fields[3:]]
+            except ValueError:
+                raise MapError(f"{path}:{number}: non-numeric value in {line.strip()!r}") from None
+            if not all(math.isfinite(value) for value in values):
+                raise MapError(f"{path}:{number}: non-finite value in {line.strip()!r}")
+            instances.append(fields[0])
+            xs.append(values[0])
+            ys.append(values[1])
+            volts.append(values[2])
+    if not volts:
+        raise MapError(f"{path}: no pin rows after the header")
+    return instances, numpy.array(xs), numpy.array(ys), numpy.array(volts)
+
+
+def colours(fraction):
+    position = numpy.clip(fraction, 0, 1) * (len(STOPS) - 1)
+    lower = numpy.minimum(position.astype(int), len(STOPS) - 2)
+    weight = (position - lower)[..., None]
+    return (STOPS[lower] * (1 - weight) + STOPS[lower + 1] * weight).round().astype(numpy.uint8)
+
+
+def write_png(path, pixels):
+    height, width, _ = pixels.shape
+    rows = numpy.zeros((height, 1 + 3 * width), dtype=numpy.uint8)
+    rows[:, 1:] = pixels.reshape(height, -1)
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    with open(path, "wb") as target:
+        target.write(b"\x89PNG\r\n\x1a\n")
+        target.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        target.write(chunk(b"IDAT", zlib.compress(rows.tobytes(), 6)))
+        target.write(chunk(b"IEND", b""))
+
+
+def draw(path, output, supply):
+    net = path.name.removesuffix(".voltage.csv")
+    instances, xs, ys, volts = read_voltages(path)
+
+    # a net that sits nearer 0 V than the supply is a ground net and its drop is the rise above 0 V
+    ground = volts.mean() < supply / 2
+    drops = volts if ground else supply - volts
+    reference = 0.0 if ground else supply
+    # more than 1 mV past the reference means the supply given does not match the run
+    if drops.min() < -0.001:
+        lowest = int(drops.argmin())
+        raise MapError(f"{path}: {instances[lowest]} at {volts[lowest]:g} V lies beyond the {reference:g} V reference,"
+                       f" check --supply")
+
+    # bins of 1 um, coarser when the long side would pass the pixel limit
+    left, bottom = math.floor(xs.min()), math.floor(ys.min())
+    span = max(xs.max() - left, ys.max() - bottom)
+    size = max(1, math.ceil(span / LONG_SIDE))
+    columns = int((xs.max() - left) // size) + 1
+    rows = int((ys.max() - bottom) // size) + 1
+    column = ((xs - left) // size).astype(int)
+    row = ((ys - bottom) // size).astype(int)
+    worst = numpy.full(rows * columns, -numpy.inf)
+    numpy.maximum.at(worst, row * columns + column, drops)
+    worst = worst.reshape(rows, columns)[::-1]
+
+    peak = int(drops.argmax())
+    scale = drops[peak] if drops[peak] > 0 else 1.0
+    pixels = colours(worst / scale)
+    pixels[numpy.isinf(worst)] = GREY
+    zoom = max(1, LONG_SIDE // max(rows, columns))
+    pixels = pixels.repeat(zoom, axis=0).repeat(zoom, axis=1)
+    write_png(output / f"{net}_drop.png", pixels)
+
+    top = tuple(int(value) for value in STOPS[-1])
+    base = tuple(int(value) for value in STOPS[0])
+    summary = [
+        f"net {net}, {'rise above' if ground else 'drop below'} {reference:g} V",
+        f"rows read {len(volts)}",
+        f"pins span x {xs.min():.3f} to {xs.max():.3f} um, y {ys.min():.3f} to {ys.max():.3f} um",
+        f"worst drop {drops[peak] * 1000:.3f} mV, {drops[peak] / supply:.2%} of {supply:g} V,"
+        f" at x {xs[peak]:.3f} um, y {ys[peak]:.3f} um on {instances[peak]}",
+        f"mean drop {drops.mean() * 1000:.3f} mV, {drops.mean() / supply:.2%} of {supply:g} V",
+        f"map {columns} x {rows} bins of {size} um from x {left} um, y {bottom} um, {zoom} pixels a bin, north up",
+        f"scale rgb{base} is 0 mV, rgb{top} is {scale * 1000:.3f} mV, empty bins rgb{GREY}",
+    ]
+    (output / f"{net}_drop.txt").write_text("\n".join(summary) + "\n")
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("ir_folder", type=Path)
+    parser.add_argument("out_folder", type=Path)
+    parser.add_argument("--supply", type=float, default=0.7, help="nominal supply in V (default 0.7)")
+    options = parser.parse_args()
+    try:
+        if not options.ir_folder.is_dir():
+            raise MapError(f"{options.ir_folder}: no such folder")
+        paths = sorted(options.ir_folder.glob("*.voltage.csv"))
+        if not paths:
+            raise MapError(f"{options.ir_folder}: no *.voltage.csv files")
+        options.out_folder.mkdir(parents=True, exist_ok=True)
+        for path in paths:
+            print("\n".join(draw(path, options.out_folder, options.supply)))
+    except (OSError, MapError) as error:
+        print(f"ir_map: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
