@@ -73,3 +73,8 @@ Ports                                          Input delay      Output delay    
 =============================================  ===============  ===============  =============================================
 
 The transmit bus crosses a row with one register stage a tile. The registers of a tile stand in a column beside its west edge, so a stage runs from that column across the whole tile (about 125 um on M4 and M6), through a channel of at most 10 um, and into the next tile's column. Inside the source tile it may take 1,176 - 294 = 882 ps, outside it 294 ps, of which the receiving tile's share from its west pins to its column is 1,176 - 941 = 235 ps. The two budgets add up to one period at every tile boundary. Every budget counts from the mean arrival of the clock at the registers, and the setup uncertainty of 28 ps and the 5% derates come on top of each.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 6de99c1. Both levels were signed off on it (runs tile-8 and top-15), and the benches cover 100% of its lines at both levels and 100% (tile) and 98.7% (top) of its branches. A later change to the RTL needs a reason from a report, a review or a failing test, which its commit and run record give. A change asked for after hand-off is made as an ECO on the signed-off database, with the RTL left as it is here.

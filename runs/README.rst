@@ -29,6 +29,8 @@ top-11   mlse_top   de9eaa4     routed       0 (+64.0)   0         0 (+5.3)   0 
 top-12   mlse_top   de9eaa4     routed       0 (+62.4)   0         0 (+3.2)   0         0        4,590       Top routing and sign-off
 top-13   mlse_top   de9eaa4     routed       0 (+62.1)   0         0 (+4.4)   0         0        3,440       Top routing and sign-off
 top-14   mlse_top   de9eaa4     routed       0 (+34.2)   0         0 (+8.0)   0         0        3,401       Top routing and sign-off
+tile-8   mlse_tile  6de99c1     routed       0 (+31.1)   0         0 (+1.8)   0         0        5,468       Sign-off at RTL freeze
+top-15   mlse_top   6de99c1     routed       0 (+34.2)   0         0 (+8.0)   0         0        3,401       Sign-off at RTL freeze
 =======  =========  ==========  ===========  ==========  ========  =========  ========  =======  ==========  ======================
 
 The area of a synthesis run is the netlist's cell area. That of a placed run includes the tap cells. The top's area is its own logic, with the tiles as black boxes. Run tile-0 was made on an uncommitted version of the RTL at five engines a tile, and is kept only for its cell count. Run tile-1 had the transmit-bus pins on M4 and M6 and tile-2 on M4 alone. Runs top-1 and top-2 are the top's flow on the views of tile-1 and tile-2, stopped at the floorplan and at scan stitching. Runs top-3 to top-10 are the top's flow through placement on the views of tile-2, and their overflow is the global route's total over capacity on all layers.
@@ -36,3 +38,5 @@ The area of a synthesis run is the netlist's cell area. That of a placed run inc
 Runs tile-3 to tile-7 are routed and timed by the flow on extracted wires. Their hold is the worse of the slow and the fast corner, their overflow is that of the global route whose guides the router followed, and their DRC count is the router's. Their area counts taps, the clock tree and every repair and hold cell, but no fill. Tile-3 had no port buffers and 3 ps of hold margin, tile-4 a BUFx2 at each bare port, tile-5 an HB1xp67 there, padded gates and 5 ps, tile-6 the clock trunk on M5 and M6 and 4 ps, and tile-7 no router wiring on M1. The sign-off figures of these runs are in their record.
 
 Runs top-11 to top-14 are the top's flow through routing on the views of tile-7. Their hold is the worse of the slow and the fast corner, their overflow that of the global route whose guides the router followed, and their DRC count the router's. Their area is the top's own cells with taps and without fill. Run top-11 is timed at global route, the others on extracted wires. Top-11 routed on M1 to M7 and did not close, top-12 left M1 to pin access and moved the pins that the router reached from the next track, top-13 turned off the router's cures of nets over the tiles, fixed the tiles' scan port buffers in the spine and repaired hold in scan shift, and top-14 ended every chain on a register of ``clk`` and gave the rails' via stacks the cut pitch of the V6 rule. The sign-off figures of these runs are in their record.
+
+Runs tile-8 and top-15 are the flows of tile-7 and top-14 run again from an empty build folder on the RTL of commit 6de99c1, whose only change arms the tile's dispatch checks later in simulation, and on the layout scripts of commit 58a01c3, whose shared steps moved into ``flow/common``. Their flow figures equal those of tile-7 and top-14, a second build after the scripts were folded gave the same DEF, netlist, SPEF and views byte for byte, and both levels signed off.
