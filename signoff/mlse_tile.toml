@@ -52,3 +52,11 @@ output_ns = [0.0, 6.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# the tile on its own ports: tables written in two orders, fields that carry no meaning driven at random,
+# blocks on shuffled engines and a core reset in traffic
+[[extra_bench]]
+top = "mlse_tile_tb"
+files = ["tests/mlse_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
