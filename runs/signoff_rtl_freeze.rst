@@ -89,4 +89,4 @@ Hand-off
 Not run
 -------
 
-The top's Liberty and LEF were written but not read back by a level above. The DRC deck looked at 220 of the top's 1,100 windows and 36 of the tile's 117. The top's ``faults`` and ``rebuilt`` checks have nothing to judge, since no fault is planted and no view is committed.
+The top's three Liberty views were read back by the timer (2,058 pins in each), but neither they nor its LEF have served a level above. The DRC deck looked at 220 of the top's 1,100 windows and 36 of the tile's 117. The top's ``faults`` and ``rebuilt`` checks have nothing to judge, since no fault is planted and no view is committed.

@@ -38,7 +38,7 @@ Open, and weaknesses:
 - Mutant survivors: four clock-gate enables of power only and two configuration terms that the top always drives one way in the tile's draw, and one dispatch term and two clock-gate enables in the top's.
 - The three tail-estimator branches that no bench run reaches (`rtl/mlse_tail_estimator.sv`, lines 94, 211 and 213).
 - The DRC deck looks at a sample of windows (220 of the top's 1,100 and 36 of the tile's 117).
-- The top's LEF and Liberty views have not been read back by a level above.
+- The top's LEF and Liberty views were read back by the timer (2,058 pins at each of the three corners) but have not served a level above.
 - `rtl/mlse_top.sv` instantiates its eight tiles one by one, with their own spine connections, rather than in a loop.
 
 ## Building and testing
