@@ -123,7 +123,7 @@ Core reset (``rst_n`` alone)
   The framer, dispatcher, engines, reassembly and estimator are cleared. Blocks in flight are lost and their decisions are not output, including a block whose result is due in the cycle in which the reset reaches its tile. Beat numbering restarts at 0 with the first beat taken after the reset, which is the first beat at the ``(R_CORE + 1)``-th rising edge after ``rst_n`` rises or later. STATUS.FALLBACK, TAPS, TAIL_ENERGY and WINDOWS return to 0, the tables to the slicer table and the mode as stated above. The configuration registers keep their values on both sides, and APB accesses complete normally during and after a core reset. The transmit bus is not affected.
 
 APB reset (``presetn`` alone)
-  All configuration registers return to their reset values on both sides together, and a transfer in flight is cancelled. The next window end uses the reset values. The core keeps running and no block is lost. ``apb_ready`` is low while the ``clk`` half of the register crossing is still in reset, so the first access after ``presetn`` rises waits until both halves are out of reset.
+  All configuration registers return to their reset values on both sides together, and a transfer in flight is cancelled. The next window end uses the reset values. The core keeps running and no block is lost. ``apb_ready`` is low while the ``clk`` half of the register crossing is still in reset, so the first access after ``presetn`` rises waits until both halves are out of reset. The ``clk`` half takes that reset only while ``clk`` runs. If ``clk`` is stopped through an APB reset, every access after it waits until ``clk`` runs again and the ``clk`` half has been through its reset.
 
 Both resets are asserted asynchronously and act on the logic behind them through synchronisers followed by two more flip-flops, so that both edges of every internal reset are synchronous to its clock. Every functional clock gate is open while its reset is asserted.
 

@@ -88,24 +88,42 @@ module mlse_apb_regs
   logic                   status_request_sync;
   logic                   acknowledge;
   logic                   status_acknowledge;
-  logic                   alive;
+  logic                   link_open;
+  logic                   link_open_sync;
+  logic                   link_down;
+  logic                   link_down_sync;
   logic                   acknowledge_sync;
   logic                   status_acknowledge_sync;
   logic                   link_up;
 
-  mlse_sync #(.WIDTH(2)) u_request_sync (
+  mlse_sync #(.WIDTH(3)) u_request_sync (
     .clk      (clk),
     .rst_n    (config_rst_n),
-    .data_in  ({status_request, request}),
-    .data_out ({status_request_sync, request_sync})
+    .data_in  ({link_open, status_request, request}),
+    .data_out ({link_open_sync, status_request_sync, request_sync})
   );
 
   mlse_sync #(.WIDTH(3)) u_acknowledge_sync (
     .clk      (apb_clk),
     .rst_n    (apb_rst_n),
-    .data_in  ({alive, status_acknowledge, acknowledge}),
-    .data_out ({link_up, status_acknowledge_sync, acknowledge_sync})
+    .data_in  ({link_down, status_acknowledge, acknowledge}),
+    .data_out ({link_down_sync, status_acknowledge_sync, acknowledge_sync})
   );
+
+  // link to the clk half. After every apb reset the clk half must be seen in
+  // its own reset before the link opens: with clk stopped through an apb reset
+  // the clk half keeps its acknowledges from before, which would otherwise
+  // pass for a finished reset. The clk half then leaves link_down only once it
+  // has seen the link open, so the apb half cannot miss a short clk reset
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      link_open <= 1'b0;
+    end else if (link_down_sync) begin
+      link_open <= 1'b1;
+    end
+  end
+
+  assign link_up = link_open && !link_down_sync;
 
   // address decode
   logic [9:0]  word;
@@ -174,8 +192,8 @@ module mlse_apb_regs
     end
   end
 
-  // link_up is a synchroniser output and falls a cycle after apb_rst_n, so
-  // the reset itself gates apb_ready as well
+  // link_up falls a cycle after apb_rst_n, so the reset itself gates
+  // apb_ready as well
   assign apb_ready = apb_rst_n && access && link_up && (!config_write || transfer_done);
   assign apb_slverr = apb_ready && !in_map;
   assign apb_rdata = read_data;
@@ -231,12 +249,12 @@ module mlse_apb_regs
       slicer_clk         <= SLICER_DEFAULT;
       acknowledge        <= 1'b0;
       status_acknowledge <= 1'b0;
-      alive              <= 1'b0;
+      link_down          <= 1'b1;
       fallback_clear     <= 1'b0;
     end else begin
       acknowledge        <= request_sync;
       status_acknowledge <= status_request_sync;
-      alive              <= 1'b1;
+      link_down          <= !link_open_sync;
       fallback_clear     <= 1'b0;
       if (request_sync != acknowledge) begin
         if (target[0]) begin

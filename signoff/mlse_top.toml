@@ -56,7 +56,7 @@ reason = "the clk half of the register crossing is reset from the apb reset thro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request", "u_apb_regs.status_request", "u_apb_regs.acknowledge", "u_apb_regs.status_acknowledge", "u_apb_regs.alive"]
+from = ["u_apb_regs.request", "u_apb_regs.status_request", "u_apb_regs.acknowledge", "u_apb_regs.status_acknowledge", "u_apb_regs.link_open", "u_apb_regs.link_down"]
 reason = "request and acknowledge toggles of the configuration and status handshakes, each through a two-stage mlse_sync"
 
 [[crossing]]
