@@ -26,7 +26,7 @@ WRITE_TIME = pclks(12)
 WRITE_LANDS = pclks(1)
 STALE = pclks(14)
 
-READ, WRITE, APB_RESET, CUT_WRITE, HELD_WRITE = range(5)
+READ, WRITE, APB_RESET, CUT_WRITE, HELD_WRITE, STOPPED_RESET = range(6)
 
 ENGINES, LATENCY = model.read_interface()
 R_CORE = LATENCY["R_CORE"]
@@ -293,9 +293,30 @@ class Run:
         self.shadow = dict(CONFIG_RESET)
         self.blackouts.append((start_low, self.apb_high + STALE))
 
+    def apb_reset_stopped(self, length, write, hold, at=0):
+        """An APB reset with clk stopped, then a write offered while clk stays stopped for hold
+        more pclk cycles. The clk half takes its reset only once clk runs, and the write waits
+        for it, so both land after the restart and the write last."""
+        name, value = write
+        addr = ADDR[name]
+
+        # no clk cycle passes until the write releases clk
+        start_low, _start_high = self.schedule(at, 0, 1)
+        self.ops.append([at, self.apb_high, STOPPED_RESET, 0, 0, 0, 0, 0, length, None])
+        for reset_name, reset_value in CONFIG_RESET.items():
+            self.config.change(reset_name, start_low, self.apb_high + 8, reset_value)
+        self.shadow = dict(CONFIG_RESET)
+
+        self.schedule(at, 0, PRESET_RELEASE + WRITE_TIME)
+        self.ops.append([at, self.apb_high, HELD_WRITE, addr, value, 0, 0, 0, hold, None])
+        self.land(addr, value, start_low, self.apb_high)
+        self.blackouts.append((start_low, self.apb_high + STALE))
+
     def quiet_reads(self, names):
         """Idle long enough for status to settle, then read."""
         at = max(self.now, self.apb_high) + STALE + 20
+        for _low, high in self.blackouts:
+            at = max(at, high + STALE + 20)
         for name in names:
             self.read(name, at=at)
         self.idle(self.apb_high - self.now + 8)
@@ -619,7 +640,13 @@ def apb_reset():
     run = Run("apb_reset", 8, "APB resets alone in mid-traffic: one between transfers and one "
               "during a write, each followed by a read in the first pclk cycle after it "
               "ends. The core keeps running, and the next window end uses the reset values. "
-              "Also unmapped addresses and writes to read-only registers.")
+              "Also unmapped addresses and writes to read-only registers. A third reset is "
+              "made with clk stopped, after a SLICER write whose H0_MIN would make the next "
+              "window fall back, and clk stays stopped for 11 more pclk cycles while a write "
+              "of CTRL that forces full mode is offered. No access may complete until clk runs "
+              "again. The write must then complete, the next window end must use the reset "
+              "SLICER and full mode, and STATUS, TAPS and WINDOWS must return the new window's "
+              "values.")
     run.channel = Channel(run.rng, taps=(32, 16, 6, 0), noise=0.8)
     run.log2 = 7
     startup(run, [("CTRL", 0x0704)])
@@ -641,9 +668,33 @@ def apb_reset():
     run.traffic(120)
     run.apb_reset(6, at=run.now, cut=("CTRL", 0x0805))
     run.read("CTRL")
-    run.until_block(second + 256, extra=160)
+    third = second + 256
+    run.until_block(third, extra=160)
     run.quiet_reads(["STATUS", "TAPS", "WINDOWS", "CTRL"])
+
+    # reset with clk stopped, forcing full mode from the next window end. an odd number of
+    # writes since the clk half's last reset leaves its acknowledge high, and the reset must
+    # undo the H0_MIN that would make the next window fall back
+    run.traffic(40)
+    run.write("SLICER", 0x7F20, at=run.now)
+    run.apb_reset_stopped(6, ("CTRL", 0x0806), 10)
+    run.read("CTRL")
+    run.quiet_reads(["STATUS", "TAPS", "WINDOWS"])
+    run.until_block(third + 256, extra=160)
+    run.quiet_reads(["STATUS", "TAPS", "WINDOWS", "TAIL_ENERGY", "CTRL"])
+    run.checks.append(check_stopped_reset)
     return run
+
+
+def check_stopped_reset(run):
+    """The window after the reset with clk stopped must end in full mode and the one before
+    in another, and the SLICER written before the reset must make that window fall back, or
+    the reads could not tell whether the write and the reset landed."""
+    before, after = run.detector.windows[-2:]
+    if before["modes"] == {FULL} or after["modes"] != {FULL}:
+        raise ModelError(f"{run.name}: the forced mode does not show at the last window end")
+    if after["fallback"] or after["taps"][0] >= model.slicer_h0_min(0x7F20):
+        raise ModelError(f"{run.name}: the last window does not tell SLICER from its reset value")
 
 
 def muted():
@@ -951,7 +1002,8 @@ def readme(runs):
                  "in bits 63 to 0"),
                 ("apb.txt", "APB operations: earliest start cycle, deadline cycle, kind (0 "
                  "read, 1 write, 2 APB reset, 3 write cut by an APB reset, 4 write with ``clk`` "
-                 "stopped), address, write "
+                 "stopped, 5 APB reset with ``clk`` stopped, left stopped for the kind 4 write that "
+                 "follows), address, write "
                  "data, expected read data, mask of settled bits, expected ``apb_slverr`` and "
                  "the length of the reset or of the clock stop in ``pclk`` cycles"),
                 ("run.txt", "number of cycles, the transmit-bus delay and the number of "

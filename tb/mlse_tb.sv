@@ -358,6 +358,12 @@ module mlse_tb;
               $display("note: the write to %h completed before the APB reset cut it", addr);
             apb_reset(length);
           end
+          // clk stays stopped after the reset, and the held write that follows restarts it
+          5: begin
+            clock_hold = 1'b1;
+            wait (clock_stopped);
+            apb_reset(length);
+          end
           default:
             fail($sformatf("unknown APB operation %0d", kind));
         endcase
