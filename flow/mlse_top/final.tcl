@@ -5,7 +5,7 @@ source flow/mlse_top/query.tcl
 source $::env(PNR_HOOKS)
 source $::env(TOP_PNR_HOOKS)
 read_corner_libraries
-read_db $::env(RESULTS_DIR)/11_route.odb
+read_db $::env(RESULTS_DIR)/11_eco.odb
 
 set results $::env(RESULTS_DIR)
 fill_and_save 12_final

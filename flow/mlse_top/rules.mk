@@ -41,7 +41,8 @@ $(eval $(call top_stage,9_cts,cts,$(TOP_BUILD)/8_placed.odb $(TOP_CLOCKED_FLOW),
 $(eval $(call top_stage,10_groute,groute,$(TOP_BUILD)/9_cts.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
 $(eval $(call top_stage,10_shift,shift,$(TOP_BUILD)/10_groute.odb constraints/mlse_top.shift.sdc $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED) SDC_FILE=constraints/mlse_top.shift.sdc))
 $(eval $(call top_stage,11_route,route,$(TOP_BUILD)/10_shift.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
-$(eval $(call top_stage,12_final,final,$(TOP_BUILD)/11_route.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
+$(eval $(call top_stage,11_eco,eco,$(TOP_BUILD)/11_route.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
+$(eval $(call top_stage,12_final,final,$(TOP_BUILD)/11_eco.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
 
 .PHONY: top-synth top-report top-image top-sources check-floorplan check-slvt
 top-synth: $(TOP_BUILD)/1_synth.v
