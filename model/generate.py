@@ -642,7 +642,7 @@ def apb_reset():
               "ends. The core keeps running, and the next window end uses the reset values. "
               "Also unmapped addresses and writes to read-only registers. A third reset is "
               "made with clk stopped, after a SLICER write whose H0_MIN would make the next "
-              "window fall back, and clk stays stopped for 11 more pclk cycles while a write "
+              "window fall back, and clk stays stopped for 10 more pclk cycles while a write "
               "of CTRL that forces full mode is offered. No access may complete until clk runs "
               "again. The write must then complete, the next window end must use the reset "
               "SLICER and full mode, and STATUS, TAPS and WINDOWS must return the new window's "
@@ -672,9 +672,9 @@ def apb_reset():
     run.until_block(third, extra=160)
     run.quiet_reads(["STATUS", "TAPS", "WINDOWS", "CTRL"])
 
-    # reset with clk stopped, forcing full mode from the next window end. an odd number of
-    # writes since the clk half's last reset leaves its acknowledge high, and the reset must
-    # undo the H0_MIN that would make the next window fall back
+    # apb reset with clk stopped. SLICER is written first so that the clk half's acknowledge
+    # stands high, as a stale one after a real transfer would, and so that the next window
+    # falls back unless the reset reaches the clk half
     run.traffic(40)
     run.write("SLICER", 0x7F20, at=run.now)
     run.apb_reset_stopped(6, ("CTRL", 0x0806), 10)

@@ -194,5 +194,28 @@ class LaneSplit(unittest.TestCase):
         self.assertEqual(sorted(decided), lane[generate.LANE_LEAD:-8])
 
 
+class ApbOperations(unittest.TestCase):
+    def test_stopped_reset(self):
+        run = generate.Run("stopped", 1, "")
+        run.write("SLICER", 0x7F20, at=100)
+        run.apb_reset_stopped(6, ("CTRL", 0x0806), 10)
+        kinds = [op[2] for op in run.ops]
+        self.assertEqual(kinds, [generate.WRITE, generate.STOPPED_RESET, generate.HELD_WRITE])
+
+        # the held write starts in the cycle in which clk stops
+        reset, write = run.ops[1:]
+        self.assertEqual(write[0], reset[0])
+        self.assertEqual(write[8], 10)
+
+        # reset values first, then the write, on both sides
+        after = run.apb_high + 1
+        self.assertEqual(run.shadow["CTRL"], 0x0806)
+        self.assertEqual(run.shadow["SLICER"], model.CONFIG_RESET["SLICER"])
+        self.assertEqual(run.config.value("CTRL", after, after, "a test"), 0x0806)
+        self.assertEqual(run.config.value("SLICER", after, after, "a test"),
+                         model.CONFIG_RESET["SLICER"])
+        self.assertEqual(run.blackouts[-1][1], run.apb_high + generate.STALE)
+
+
 if __name__ == "__main__":
     unittest.main()
