@@ -59,10 +59,12 @@ set design_repair [list -slew_margin $slew_margin]
 set hold_repair [list -hold_margin $hold_margin -setup_margin $hold_setup_margin]
 
 # eco on the routed top. Sign-off's own extraction read up to 0.6 ps less hold than the flow's on the sample inputs,
-# so the ends under 3 ps get a delay cell. More than a few such ends means the repair before routing fell short
+# so the ends under 3 ps get a delay cell. More than a few such ends means the repair before routing fell short.
+# On long nets it read up to 7% more slew, so nets within 10% of their limit are repaired
 set eco_hold_margin 3
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_max_ends 20
+set eco_slew_margin 10
 
 # routing: signals up to M7, and M8 and M9 are left to the supply. The spine was sized against the router's own
 # capacities, and a 20% derating of M2 to M7 overflowed its horizontal layers by 1,194 tracks

@@ -14,7 +14,20 @@ read_corner_spef $results/11_eco_before.spef
 read_clocked_constraints
 report_stage 11_eco_before
 
-# register pins that the extracted wires leave under the margin at either corner
+# cells as they stand, so that only the cells that the eco adds or resizes move
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# sign-off's own extraction read up to 7% more slew than the flow's on long nets, so nets over the limit less the
+# margin are split or their drivers resized
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin $eco_slew_margin
+
+# register pins that the wires leave under the hold margin at either corner
 set ends {}
 foreach corner {slow fast} {
   foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $eco_hold_margin \
@@ -32,20 +45,14 @@ foreach corner {slow fast} {
 if {[llength $ends] > $eco_max_ends} {
   error "[llength $ends] hold ends under $eco_hold_margin ps, more than the $eco_max_ends that an eco is for"
 }
-set file [open $reports/11_eco_ends.txt w]
-puts $file "[llength $ends] hold ends under $eco_hold_margin ps: $ends"
-close $file
 
-# a delay cell in front of each, beside its register. Every other cell keeps its place, and only the nets that the
-# cells split are routed again. The new cells' names begin with eco_hold_
-set block [ord::get_db_block]
-global_route -start_incremental
+# a delay cell in front of each, beside its register. Only the nets that the cells split are routed again
+unset_dont_use $eco_hold_cell
 set index 0
 foreach name $ends {
   set load [get_pins $name]
   set net [$block findNet [get_full_name [get_nets -of_objects $load]]]
-  set register [[$block findITerm $name] getInst]
-  set location [$register getLocation]
+  set location [[[$block findITerm $name] getInst] getLocation]
   set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell $eco_hold_cell -load_pins $load -buffer_name eco_hold_$index \
     -net_name eco_hold_net_$index -location [list [expr {double([lindex $location 0]) / $dbu}] \
@@ -56,13 +63,23 @@ foreach name $ends {
   incr index
 }
 
+set changed {}
 set held {}
 foreach inst [$block getInsts] {
-  if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed "$name [[$inst getMaster] getName]"
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
+set file [open $reports/11_eco_changes.txt w]
+puts $file "[llength $ends] hold ends under $eco_hold_margin ps: $ends"
+puts $file "[llength $changed] cells added or resized:"
+puts $file [join $changed \n]
+close $file
+
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
