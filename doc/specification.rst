@@ -77,4 +77,13 @@ The transmit bus crosses a row with one register stage a tile. The registers of 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 6de99c1. Both levels were signed off on it (runs tile-8 and top-15), and the benches cover 100% of its lines at both levels and 100% (tile) and 98.7% (top) of its branches. A later change to the RTL needs a reason from a report, a review or a failing test, which its commit and run record give. A change asked for after hand-off is made as an ECO on the signed-off database, with the RTL left as it is here.
+The RTL was frozen as it stood at commit 6de99c1, on which both levels first signed off (runs tile-8 and top-15). A later change to the RTL needs a reason from a report, a review or a failing test, which its commit and run record give. A change asked for after hand-off is made as an ECO on the signed-off database, with the RTL left as it is.
+
+=======  ===============================================  ===============================================================
+Commit   Change                                           Reason
+=======  ===============================================  ===============================================================
+30ff8b6  the APB half opens the link to the ``clk`` half  failing test: with ``clk`` stopped through an APB reset, a write
+         only after it has seen that half in reset        completed at once, against the interface's APB rules
+=======  ===============================================  ===============================================================
+
+On the RTL of commit 30ff8b6 the benches cover 100% of the lines at both levels and 100% (tile) and 98.7% (top) of the branches.

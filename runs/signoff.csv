@@ -15,16 +15,16 @@ mlse_tile,timed_endpoints,34372
 mlse_tile,wire_length_um,239066
 mlse_top,bench_decided_symbols_per_cycle,25.6
 mlse_top,bench_txb_latency_cycles,6
-mlse_top,cell_area_um2,3300.82
+mlse_top,cell_area_um2,3410.5
 mlse_top,core_area_um2,104403
 mlse_top,die_area_um2,104807
-mlse_top,excepted_endpoints,996
+mlse_top,excepted_endpoints,1048
 mlse_top,exceptions,10
-mlse_top,hold_slack_ns,0.003126
+mlse_top,hold_slack_ns,0.007473
 mlse_top,max_delays_ns,1.176
 mlse_top,period_ns,1.176
-mlse_top,power_mw,157.978
-mlse_top,setup_slack_ns,0.054069
-mlse_top,synth_cells,13490
-mlse_top,timed_endpoints,37811
-mlse_top,wire_length_um,438886
+mlse_top,power_mw,158.082
+mlse_top,setup_slack_ns,0.095602
+mlse_top,synth_cells,13510
+mlse_top,timed_endpoints,37827
+mlse_top,wire_length_um,441260
