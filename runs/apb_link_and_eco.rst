@@ -60,7 +60,7 @@ Run top-16 ended ``SIGNOFF PASS mlse_top`` (29 passed, record written), but the 
 
 The input budgets count from the mean clock arrival at the registers. Sign-off times the top with the tiles as macros, so its mean is that of the top's own registers (370.7 ps at SS). Flat timing also counts the tiles' registers, nine in ten of the whole, and on the tree of this layout these are clocked up to 20 ps (SS) and 16 ps (FF) before the top's own, so the reference falls earlier and the input paths lose that much hold. The framer's registers stand late in the tree as well (398.6 ps), so those paths had the least hold to give. In run top-14 the tiles' registers lay within 7 ps of the top's mean, and flat hold read +2.3 ps.
 
-The ECO stage now gives paths from input ports a margin of their own, 22 ps at SS and 15 ps at FF, and a delay cell each below it (commit bb9f213). On the same routed layout that took 135 sample inputs, with the 17 slew repairs and no router violation.
+The ECO stage now gives paths from input ports a margin of their own, 22 ps at SS and 15 ps at FF, and a delay cell each below it (commit bb9f213). On the same routed layout that took 135 sample inputs, with the 16 slew repairs and no router violation.
 
 ======================================  =========  =========  =========  =========
 Top (ps)                                SS setup   SS hold    FF setup   FF hold
