@@ -40,7 +40,7 @@ The worst setup path of the flow is now the reset input into its synchroniser's 
 Slew on long repair nets
 ------------------------
 
-The first sign-off of this layout, by ``make signoff`` on a clean clone of commit a3945e6, passed the tile and every timing item of the top, but failed one slew limit:
+The first sign-off of this layout, by ``make signoff`` on a clean clone of commit a3945e6, passed the tile and every timing item of the top, but failed one slew limit, and the ``record`` check, since the top's figures had moved from those of top-15:
 
 ::
 
@@ -51,7 +51,7 @@ The net runs 126 um along the spine, from a BUFx2 that repair had put at x = 366
 Hold at the input ports across both levels
 ------------------------------------------
 
-Run top-16 ended ``SIGNOFF PASS mlse_top`` (29 passed, record written), but the flat timing of both levels' routed netlists (``make flat-timing``) then missed hold on 16 sample inputs:
+Run top-16 ended ``SIGNOFF PASS mlse_top`` (29 passed, record written), but the flat timing of both levels' routed netlists (``make flat-timing``) then missed hold on sample inputs into the framer:
 
 ::
 
