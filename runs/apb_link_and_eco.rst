@@ -6,7 +6,7 @@ Runs tile-9, top-16 and top-17 are the sign-off of both levels on the RTL of com
 APB reset with clk stopped
 --------------------------
 
-A probe of ``mlse_apb_regs`` stopped ``clk``, reset the APB half and kept ``clk`` stopped for 6 or more ``pclk`` cycles after ``presetn`` rose. An access then completed at once, and a write of CTRL completed after 4 ``pclk`` cycles, while the interface specification says that a write never completes while ``clk`` is stopped and that the first access after ``presetn`` waits until both halves are out of reset. The ``clk`` half takes its reset only while ``clk`` runs, so it kept its ``alive`` level and its acknowledge from before, and the APB half took them for a finished reset. With an odd number of writes since the ``clk`` half's last reset, its acknowledge stood high and matched the next request at once. The value landed once ``clk`` ran again.
+A directed simulation of ``mlse_apb_regs`` alone, outside the bench, stopped ``clk``, reset the APB half and kept ``clk`` stopped for 6 or more ``pclk`` cycles after ``presetn`` rose. An access then completed at once, and a write of CTRL completed after 4 ``pclk`` cycles, while the interface specification says that a write never completes while ``clk`` is stopped and that the first access after ``presetn`` waits until both halves are out of reset. The ``clk`` half takes its reset only while ``clk`` runs, so it kept its ``alive`` level and its acknowledge from before, and the APB half took them for a finished reset. With an odd number of writes since the ``clk`` half's last reset, its acknowledge stood high and matched the next request at once. The value landed once ``clk`` ran again.
 
 The bench run apb_reset now makes a third APB reset with ``clk`` stopped, after a write of SLICER, and offers a write of CTRL while ``clk`` stays stopped (commit 5c51cd3). On the RTL of the freeze it fails:
 
