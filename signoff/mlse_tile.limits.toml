@@ -21,3 +21,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: 5,468 um2 of routed cells (taps, tree, repair and hold cells, no fill) at 52% of the core
+# is a core of 10,516 um2, and the one-row ring around it brings the die to about 10,974 um2
+[[goal]]
+figure = "die_area_um2"
+max = 11000

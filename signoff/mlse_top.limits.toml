@@ -72,3 +72,9 @@ min = 21.0                     # 17.7 GBd at 850 MHz is 20.8 symbols per cycle
 [[goal]]
 figure = "bench_txb_latency_cycles"
 max = 7
+
+# outline at RTL freeze: two rows of four tiles of at most 11,000 um2 (127.0 x 86.4 um), channels of at most 10 um,
+# the 20.2 um spine and the transmit-bus edge columns, about 563 x 193.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 109000
