@@ -6,3 +6,9 @@
 proc skip_block_noise_repair {} {
   set_signoff_parts -noise_cures 0
 }
+
+# the tree builder builds the latency set on a clock pin as skew from the rest of the tree, and then removes it.
+# Without the option the pin would be timed as ideal
+proc pin_latency_as_skew {} {
+  list -latency_as_skew
+}
