@@ -102,9 +102,10 @@ tile-synth: $(TILE)/1_synth.v
 
 # abstract and timing views for the top from the routed tile, one corner a session
 TILE_VIEWS := $(TILE)/mlse_tile.lef $(foreach view,slow typical fast,$(TILE)/mlse_tile_$(view).lib)
+TILE_LATENCY := $(foreach view,slow typical fast,$(TILE)/mlse_tile_$(view).latency)
 tile-views: $(TILE_VIEWS)
 $(eval $(call content_stamp,$(TILE)/views.sum,$(TILE)/12_final.odb flow/common/views.tcl flow/common/flow.tcl $(TILE_SDC),$(PNR_RUN) $(TILE_SETTINGS)))
-$(TILE_VIEWS) &: $(TILE)/views.sum
+$(TILE_VIEWS) $(TILE_LATENCY) &: $(TILE)/views.sum
 	$(TILE_ENV) VIEW=slow $(PNR_RUN) -log $(TILE)/views_slow.log flow/common/views.tcl > /dev/null
 	$(TILE_ENV) VIEW=typical LIB_FILES="$(call corner_libs,TT)" $(PNR_RUN) -log $(TILE)/views_typical.log flow/common/views.tcl > /dev/null
 	$(TILE_ENV) VIEW=fast LIB_FILES="$(call corner_libs,FF)" $(PNR_RUN) -log $(TILE)/views_fast.log flow/common/views.tcl > /dev/null

@@ -24,6 +24,13 @@ The tile pitch is a whole number of M7 pitches, so the M7 straps cross every til
 
 The tiles carry a halo of half a channel plus one site in x (1.446 um), which removes the rows from the channels, and 1 um toward the spine. No cell of the top stands in a channel or over a tile.
 
+Outline
+~~~~~~~
+
+The outline of both levels was fixed at the RTL freeze and stands in the limits as a goal on each level's die area. The tile's core is sized so that its routed cells (taps, clock tree, repair and hold cells, no fill) fill 52% of it. In run tile-9 those cells take 5,468 um2, which needs a core of 5,468 / 0.52 = 10,516 um2. The floorplan rounds the core to whole rows and sites at an aspect of about 1.5 (124.848 x 84.240 um, 10,517 um2), and a ring of four rows' width (1.08 um) on every side brings the die to 127.008 x 86.400 um, 10,973.5 um2. The goal is at most 11,000 um2.
+
+The top's outline follows from the tile's. Eight tiles of at most 11,000 um2 in two rows of four, channels of at most 10 um, the 20.2 um spine and the two edge columns of 12.5 um give at most about 563 x 193.6 um, so the goal is at most 109,000 um2. With channels of 2.784 um the die is 541.384 x 193.590 um, 104,806 um2. ``signoff run --only lock,placement,goals`` passed both goals on the layouts of runs tile-9 and top-18 (10,973 and 104,810 um2 as the command measures them).
+
 Spine
 -----
 
@@ -114,15 +121,32 @@ The fences serve global placement alone, and the clock tree stage removes them. 
 Clock tree
 ----------
 
-``clk`` enters at the north edge over the channel between ``u_tile5`` and ``u_tile6`` and drops to the spine, where its tree runs along the spine to the eight tile ``clk`` pins, all on the tiles' spine edges, and to the top's registers in the spine and the edge columns. The tiles' pins are sinks with the insertion delay that their timing views give from the pin to the tile's registers (169 ps at SS and 104 ps at FF for the tile of run tile-7), so the tree reaches them that much earlier than the top's own registers. The APB registers are clocked behind the clock mux, whose output has a tree of its own. In scan shift that tree hangs on the ``clk`` tree through the mux, and its shift links get their hold repair under the shift constraints. The tree is built of LVT buffers under a skew bound of 40 ps and a slew aim of 70 ps at SS.
+``clk`` enters at the north edge over the channel between ``u_tile5`` and ``u_tile6`` and drops to the spine, where its tree runs along the spine to the eight tile ``clk`` pins, all on the tiles' spine edges, and to the top's registers in the spine and the edge columns. The APB registers are clocked behind the clock mux, whose output has a tree of its own. In scan shift that tree hangs on the ``clk`` tree through the mux, and its shift links get their hold repair under the shift constraints. The tree is built of LVT buffers under a skew bound of 40 ps and a slew aim of 70 ps at SS.
 
-==========================================  ============  ============
-Figure (run top-14, extracted)              SS            FF
-==========================================  ============  ============
-mean clock arrival at the top's registers   360.9 ps      213.3 ps
-arrival at the tiles' ``clk`` pins          185 to 193    108 to 114
-the tiles' registers against that mean      -7 to +1 ps   -2 to +5 ps
-==========================================  ============  ============
+A tile's ``clk`` pin is a sink whose latency the tree builder takes from the tile's slow timing view, as its ``max_clock_tree_path`` at zero input slew. That figure belongs to the tile's latest register and carries the late derate, so it lies above the mean latency of the tile's registers, from which every port budget counts:
+
+=======================================================  ========  ========
+Tile latency from an ideal edge at ``clk`` (run tile-9)  SS        FF
+=======================================================  ========  ========
+``max_clock_tree_path`` of the view, rise and fall mean  172.1 ps  105.6 ps
+mean of the tile's registers, early and late             150.8 ps  94.2 ps
+=======================================================  ========  ========
+
+Balanced on the view's figure, and with the builder free to spend skew within its bound, the tree of run top-17 clocked the tiles' registers 12 to 33 ps before the top's own at SS and up to 23 ps before at FF, and the inner tiles earliest. Hold across the levels then rested on 135 delay cells of the ECO stage. The tree stage now gives every tile pin the difference between the two figures at SS (21.3 ps) as a latency of its own, which the builder builds as skew from the rest of the tree and then removes, so that the tiles' mean meets the top's. A pin latency also keeps the builder from skewing the tree on purpose. The views stage writes both figures beside each timing view, and the tree stage reads them from there.
+
+Flat timing across both levels (``make flat-timing``) measures the arrival at every register of ``clk``:
+
+=============================================  ====================  ====================
+Figure (extracted, flat)                       run top-17            run top-18
+=============================================  ====================  ====================
+mean arrival at the top's registers, SS / FF   370.7 / 225.9 ps      391.4 / 231.5 ps
+each tile's mean against the top's, SS         -11.6 to -33.0 ps     -2.5 to -8.5 ps
+each tile's mean against the top's, FF         -0.1 to -23.0 ps      -1.7 to +4.6 ps
+skew over both levels' registers, SS / FF      58.0 / 43.6 ps        36.1 / 28.0 ps
+delay cells of the ECO stage                   135                   0
+=============================================  ====================  ====================
+
+The tree's latency grew by 21 ps at SS, since the tiles' pins are now reached later and the rest of the tree is balanced to them. Port budgets count from the mean arrival, so the longer tree costs no budget.
 
 Power grid
 ----------

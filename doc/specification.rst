@@ -8,7 +8,7 @@ Rates and sizes
 
 A lane carries 53.125 GBd, so one copy decides 17.71 GBd, which is 20.83 symbols in each cycle of the 1.176 ns core clock. Each block of 64 decided symbols arrives with its eight warm-up and eight tail samples, so the copy needs 26.04 input samples a cycle, within the 32 of the sample port.
 
-An engine decides 64 symbols in 80 cycles, 0.8 a cycle. ``8 * ENGINES`` engines decide ``6.4 * ENGINES`` symbols a cycle, and at least 4 engines are needed for 20.83. ``ENGINES`` may be 4 to 6, and the first synthesis set it to 4 (see the sizing record under runs). At the full input rate of 32 samples a cycle a block arrives every 2.5 cycles, so the copy decides at most 25.6 symbols a cycle, and at 4 engines every engine is busy in every cycle.
+An engine decides 64 symbols in 80 cycles, 0.8 a cycle. ``8 * ENGINES`` engines decide ``6.4 * ENGINES`` symbols a cycle, and at least 4 engines are needed for 20.83. ``ENGINES`` may be 4 to 6, and the first synthesis set it to 4 (see the sizing record under runs). The block was planned at about 200,000 cells. At four engines a tile it is about 265,000 at synthesis (about 31,400 a tile and 13,400 of the top's own), the sizing record's figures, which replace the planned size. At the full input rate of 32 samples a cycle a block arrives every 2.5 cycles, so the copy decides at most 25.6 symbols a cycle, and at 4 engines every engine is busy in every cycle.
 
 ========================================  ============  ============================================
 Quantity                                  Value         Reason
@@ -73,6 +73,8 @@ Ports                                          Input delay      Output delay    
 =============================================  ===============  ===============  =============================================
 
 The transmit bus crosses a row with one register stage a tile. The registers of a tile stand in a column beside its west edge, so a stage runs from that column across the whole tile (about 125 um on M4 and M6), through a channel of at most 10 um, and into the next tile's column. Inside the source tile it may take 1,176 - 294 = 882 ps, outside it 294 ps, of which the receiving tile's share from its west pins to its column is 1,176 - 941 = 235 ps. The two budgets add up to one period at every tile boundary. Every budget counts from the mean arrival of the clock at the registers, and the setup uncertainty of 28 ps and the 5% derates come on top of each.
+
+The minimum input delay of every tile input is 0 ps. Every input comes from a register of the top or of the neighbouring tile, whose data cannot change before its own clock edge and clock-to-output time, so the top can guarantee no less once its registers and the tiles' are clocked at the same mean. Flat timing across both levels (run top-18) finds the earliest data at the tiles' ``dsp_`` inputs 14.1 ps after the tile's mean register arrival at FF (44.1 ps at SS), at ``scan_in`` 9.6 ps and at ``txb_in`` 13.5 ps. The tile's tightest hold, +0.6 ps at FF from ``dsp_data[141]`` into ``beat[141]`` in its own sign-off, reads +35.1 ps there, so the budget stays as it is.
 
 RTL freeze
 ----------

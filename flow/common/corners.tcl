@@ -52,10 +52,10 @@ proc report_stage {stage} {
 
 # the platform prices clock wires at 51 ohm/um, while the trunk's layers have 12 (M6) and 19 (M5). The constraints are
 # read again once the tree stands, since the port delays then count from its mean arrival
-proc build_clock_tree {} {
+proc build_clock_tree {args} {
   set_wire_rc -clock -layers $::clock_wire_layers
   clock_tree_synthesis -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
-    {*}[tree_limits $::clock_max_skew $::clock_max_slew]
+    {*}[tree_limits $::clock_max_skew $::clock_max_slew] {*}$args
   write_report $::env(RESULTS_DIR)/reports/9_cts_tree.txt report_cts
 
   estimate_parasitics -placement

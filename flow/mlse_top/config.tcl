@@ -64,9 +64,6 @@ set hold_repair [list -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set eco_hold_margin 3
 set eco_hold_cell HB1xp67_ASAP7_75t_L
 set eco_max_ends 20
-# in timing across both levels the tiles' registers, clocked up to 20 ps (SS) and 16 ps (FF) before the top's own,
-# move the mean arrival that input budgets count from. Run top-16 missed hold there by up to 5.6 ps at FF
-set eco_port_hold_margin {slow 22 fast 15}
 set eco_slew_margin 10
 
 # routing: signals up to M7, and M8 and M9 are left to the supply. The spine was sized against the router's own

@@ -18,9 +18,16 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# the tiles' clock pins are sinks with the insertion delay of their timing view, so the tree reaches them that much
-# earlier than the top's own registers
-build_clock_tree
+# the tiles' clock pins are sinks with the latency that their timing view gives as max_clock_tree_path, which is that
+# of the tile's latest register, late derate included. Balanced on it, the tiles' registers were clocked 12 to 33 ps
+# before the top's own at SS (run top-17). Each tile pin gets the difference to the tile's mean register latency
+# as a latency of its own, which the tree builds as skew, so that the tiles' mean meets the top's
+set latency [tile_clock_latency slow]
+set tile_pin_delay [expr {[dict get $latency view_ps] - [dict get $latency mean_ps]}]
+foreach name [dict keys [tile_instances]] {
+  set_clock_latency $tile_pin_delay [get_pins $name/clk]
+}
+build_clock_tree {*}[pin_latency_as_skew]
 report_tile_clocks 9_tree
 
 repair_design_and_timing

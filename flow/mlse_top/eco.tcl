@@ -27,29 +27,22 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $eco_slew_margin
 
-# register pins that the wires leave under the hold margin at either corner. Paths from input ports are held to a
-# margin of their own, since timing across both levels measures their budget from a mean clock arrival that the
-# tiles' registers pull earlier than the top's own
+# register pins that the wires leave under the hold margin at either corner
 set ends {}
-set port_ends 0
 foreach corner {slow fast} {
-  set port_margin [dict get $eco_port_hold_margin $corner]
-  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max [expr {max($port_margin, $eco_hold_margin)}] \
+  foreach path_end [find_timing_paths -path_delay min -corner $corner -slack_max $eco_hold_margin \
       -group_path_count 5000 -endpoint_path_count 1] {
-    set from_port [expr {[get_ports -quiet [get_full_name [get_property $path_end startpoint]]] ne ""}]
-    if {!$from_port && [get_property $path_end slack] >= $eco_hold_margin} continue
     set name [get_full_name [get_property $path_end endpoint]]
     if {[get_ports -quiet $name] ne ""} {
       error "hold end $name is a port, which a delay cell cannot be put in front of"
     }
     if {$name ni $ends} {
       lappend ends $name
-      incr port_ends $from_port
     }
   }
 }
-if {[llength $ends] - $port_ends > $eco_max_ends} {
-  error "[expr {[llength $ends] - $port_ends}] hold ends under $eco_hold_margin ps, more than the $eco_max_ends that an eco is for"
+if {[llength $ends] > $eco_max_ends} {
+  error "[llength $ends] hold ends under $eco_hold_margin ps, more than the $eco_max_ends that an eco is for"
 }
 
 # a delay cell in front of each, beside its register. Only the nets that the cells split are routed again
@@ -81,7 +74,7 @@ foreach inst [$block getInsts] {
   }
 }
 set file [open $reports/11_eco_changes.txt w]
-puts $file "[llength $ends] hold ends, $port_ends of them from input ports: $ends"
+puts $file "[llength $ends] hold ends: $ends"
 puts $file "[llength $changed] cells added or resized:"
 puts $file [join $changed \n]
 close $file

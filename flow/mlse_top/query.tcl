@@ -231,13 +231,43 @@ proc pin_arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
+# the tile's mean register latency from an ideal edge, and its view's max_clock_tree_path, written with its views
+proc tile_clock_latency {corner} {
+  set matches [lsearch -all -inline $::env(TILE_CLOCK_LATENCY) *_$corner.latency]
+  if {[llength $matches] != 1} {
+    error "TILE_CLOCK_LATENCY names no single file of the $corner corner"
+  }
+  set channel [open [lindex $matches 0]]
+  set latency [dict create]
+  foreach line [split [string trim [read $channel]] \n] {
+    if {![regexp {^(\w+) ([0-9.]+)$} $line -> key value]} {
+      error "unread line '$line' in [lindex $matches 0]"
+    }
+    dict set latency $key $value
+  }
+  close $channel
+  foreach key {mean_ps view_ps} {
+    if {![dict exists $latency $key]} {
+      error "no $key in [lindex $matches 0]"
+    }
+  }
+  return $latency
+}
+
+# the tiles' mean register arrival is estimated from the pin's arrival and the latency from an ideal edge, which the
+# slew at the pin lengthens by a few ps. Flat timing measures it
 proc report_tile_clocks {stage} {
   set reports $::env(RESULTS_DIR)/reports
   set file [open $reports/${stage}_tile_clocks.txt w]
   foreach corner {slow fast} {
-    puts $file [format "%s mean arrival of the top's registers %.1f ps" $corner [mean_clock_arrival clk $corner]]
+    set top_mean [mean_clock_arrival clk $corner]
+    set tile_mean [dict get [tile_clock_latency $corner] mean_ps]
+    puts $file [format "%s mean arrival of the top's registers %.1f ps, tile's mean register latency %.1f ps" \
+      $corner $top_mean $tile_mean]
     foreach name [dict keys [tile_instances]] {
-      puts $file [format "%s %s/clk arrival %.1f ps" $corner $name [pin_arrival $name/clk $corner]]
+      set arrival [pin_arrival $name/clk $corner]
+      puts $file [format "%s %s/clk arrival %.1f ps, registers about %.1f ps, %+.1f ps from the top's mean" \
+        $corner $name $arrival [expr {$arrival + $tile_mean}] [expr {$arrival + $tile_mean - $top_mean}]]
     }
   }
   close $file

@@ -35,8 +35,10 @@ $(eval $(call top_stage,8_placed,place,$(TOP_BUILD)/7_stitch.odb))
 # behind the clock tree every stage repairs and reports the slow and the fast corner together, the tile by its fast view
 TILE_FAST_LIB ?= $(TILE)/mlse_tile_fast.lib
 TOP_PNR_HOOKS := tools/pnr_top_hooks.tcl
-TOP_CLOCKED := FAST_LIB_FILES="$(call corner_libs,FF) $(TILE_FAST_LIB)" PNR_HOOKS=$(PNR_HOOKS) TOP_PNR_HOOKS=$(TOP_PNR_HOOKS)
-TOP_CLOCKED_FLOW := flow/common/corners.tcl $(PNR_HOOKS) $(TOP_PNR_HOOKS) $(TILE_FAST_LIB)
+TILE_CLOCK_LATENCY ?= $(TILE)/mlse_tile_slow.latency $(TILE)/mlse_tile_fast.latency
+TOP_CLOCKED := FAST_LIB_FILES="$(call corner_libs,FF) $(TILE_FAST_LIB)" PNR_HOOKS=$(PNR_HOOKS) TOP_PNR_HOOKS=$(TOP_PNR_HOOKS) \
+  TILE_CLOCK_LATENCY="$(TILE_CLOCK_LATENCY)"
+TOP_CLOCKED_FLOW := flow/common/corners.tcl $(PNR_HOOKS) $(TOP_PNR_HOOKS) $(TILE_FAST_LIB) $(TILE_CLOCK_LATENCY)
 $(eval $(call top_stage,9_cts,cts,$(TOP_BUILD)/8_placed.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
 $(eval $(call top_stage,10_groute,groute,$(TOP_BUILD)/9_cts.odb $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED)))
 $(eval $(call top_stage,10_shift,shift,$(TOP_BUILD)/10_groute.odb constraints/mlse_top.shift.sdc $(TOP_CLOCKED_FLOW),$(TOP_CLOCKED) SDC_FILE=constraints/mlse_top.shift.sdc))
