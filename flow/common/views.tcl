@@ -43,3 +43,7 @@ puts $file [format "registers %d" $count]
 puts $file [format "mean_ps %.2f" [expr {$sum / $count}]]
 puts $file [format "view_ps %.2f" [expr {($latest_rise + $latest_fall) / 2.0}]]
 close $file
+
+if {$view eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+}
