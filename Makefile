@@ -195,13 +195,24 @@ define handoff_level
 	  $(3) SDC_FILE=constraints/$(1).$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/$(1).$$mode.sdc \
 	    $(PNR_RUN) -log $(HANDOFF)/$(1)/sdc_$$mode.log flow/common/sdc.tcl > /dev/null || exit 1; \
 	done
-	python3 scripts/ir_map.py $(4)/ir $(HANDOFF)/$(1)
+	python3 scripts/ir_map.py $(4)/ir $(HANDOFF)/$(1) --report $(4)/report.json --sources signoff/$(1).power.toml
+	$(KLAYOUT_PYTHON) scripts/check_lef_gds.py $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).gds
 endef
 
+# the klayout module is in the EDA python, not the system's
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# the tiles' drop at 1.25 times the workload's power, each copy's top share at its supply pin plus the tile's own
+# share scaled to the copy's current, and last the manifest of all that was handed off
 .PHONY: handoff
 handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
+	rm -f $(HANDOFF)/MANIFEST.txt
 	$(call handoff_level,mlse_tile,$(TILE),$(TILE_ENV),$(BUILD)/signoff_tile)
 	$(call handoff_level,mlse_top,$(TOP_BUILD),$(TOP_ENV),$(BUILD)/signoff_top)
+	python3 scripts/ir_tiles.py --tile-sources signoff/mlse_tile.power.toml --tile-lef $(HANDOFF)/mlse_tile/mlse_tile.lef \
+	  --top-def $(BUILD)/signoff_top/layout/final.def --tile-signoff $(BUILD)/signoff_tile --top-signoff $(BUILD)/signoff_top \
+	  --csv $(HANDOFF)/ir_tiles.csv
+	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile/report.json $(BUILD)/signoff_top/report.json
 
 # every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the hand-off.
 # the top's sign-off reads the tile's, so the levels run one after the other
