@@ -874,9 +874,16 @@ def engines():
               "its number is a multiple of 3, so every engine sees both parities in every "
               "window. A fifth window, in full mode, holds the samples near the levels at which "
               "the trellis stays undecided on the tables in use, so that tail samples reach the "
-              "decisions. A last window of samples at +31 decides +3 throughout, so every term "
+              "decisions. A sixth window of samples at +31 decides +3 throughout, so every term "
               "of the lag sums carries the full level of its sample, and TAPS and TAIL_ENERGY "
-              "are read after it.")
+              "are read after it. A seventh window stays at +31 in DFE-aided mode on the tables "
+              "of the sixth, whose levels all lie so far below the samples that every branch "
+              "metric is 63 and the trellis never leaves state 0, so every error term is 63. "
+              "WINDOW_LOG2 is written as 15, which acts as 12, and after 2,239 blocks it is "
+              "lowered to 2, which acts as 7 and ends the window with the next result. The error "
+              "energy of 2,240 blocks over 2^13 exceeds 65535, so both the error energy and the "
+              "tail energy saturate, and TAPS, TAIL_ENERGY, WINDOWS and STATUS are read after "
+              "it.")
     run.channel = Channel(run.rng, taps=(20, 20, 0, 0), noise=2.0)
     run.valid = block_gaps(run.rng)
     run.log2 = 7
@@ -892,14 +899,49 @@ def engines():
             run.channel.levels = undecided_levels(run.tables_now(), mode)
 
         # mode of the next window, written in mid-window
-        if window < len(plan) and plan[window][1] != mode:
+        next_mode = plan[window][1] if window < len(plan) else DFE
+        if next_mode != mode:
             run.until_block(run.window_block(window) - 64)
-            run.write("CTRL", 0x0704 | plan[window][1], at=run.now)
+            run.write("CTRL", 0x0704 | next_mode, at=run.now)
         run.until_block(run.window_block(window))
     run.traffic(160)
     run.quiet_reads(["TAPS", "TAIL_ENERGY", "STATUS"])
-    run.checks.append(check_engines)
+    saturation(run, run.window_block(len(plan)) + 1)
+    run.checks += [check_engines, check_saturation]
     return run
+
+
+SATURATED_BLOCKS = 2240
+
+
+def saturation(run, first):
+    """A window of SATURATED_BLOCKS blocks at +31 in DFE-aided mode on the tables of the
+    constant window, ended early by a lowered WINDOW_LOG2."""
+    run.valid = always
+    run.write("CTRL", 0x0F04 | DFE, at=run.now)
+    last = run.until_block(first + SATURATED_BLOCKS - 2)
+
+    # the write lands after the window-end span of the block before and ahead of the next one
+    run.idle(last + D_UPD + 2 - run.now)
+    run.write("CTRL", 0x0204 | DFE, at=run.now)
+    run.idle(run.apb_high + 2 - run.now)
+    run.until_block(first + SATURATED_BLOCKS - 1)
+    run.traffic(160)
+    run.quiet_reads(["TAPS", "TAIL_ENERGY", "WINDOWS", "STATUS"])
+
+
+def check_saturation(run):
+    """The last window holds SATURATED_BLOCKS blocks, ends at WINDOW_LOG2 7, and saturates
+    both the error energy and the tail energy."""
+    window = run.detector.windows[-1]
+    log2 = window["log2"]
+    count = window["block"] - run.detector.windows[-2]["block"]
+    mse = (window["acc_energy"] + (1 << (5 + log2))) >> (6 + log2)
+    h3 = window["taps"][3]
+    if count != SATURATED_BLOCKS or log2 != 7 or mse <= 65535 or \
+            window["mse"] != 65535 or window["tail"] != 65535 or (h3 * h3 + 8) >> 4 == 0:
+        raise ModelError(f"{run.name}: the last window of {count} blocks gives an error "
+                         f"energy of {mse} and taps {window['taps']}, not saturated")
 
 
 def tail_changes(samples, table, mode, decisions):

@@ -101,6 +101,15 @@ class Estimator(unittest.TestCase):
         self.assertEqual(mse, 0)
         self.assertEqual(tail, 0)
 
+    def test_saturation(self):
+        most = 62 * 63 * 63
+        taps, mse, tail = model.estimate([0, 0, 0, -40000000], 2182 * most, 7)
+        self.assertEqual((taps[3], mse, tail), (-128, 65535, 65535))
+        _taps, mse, tail = model.estimate([0, 0, 0, -40000000], 2181 * most, 7)
+        self.assertEqual((mse, tail), (65515, 65535))
+        _taps, mse, tail = model.estimate([0, 0, 0, 0], 2181 * most, 7)
+        self.assertEqual((mse, tail), (65515, 65515))
+
     def test_hysteresis(self):
         mode_th = 0x021008
         tail_th = 64

@@ -2,8 +2,8 @@ module mlse_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_CYCLES = 8192;
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_CYCLES = 16384;
+  localparam int MAX_BEATS = 8192;
   localparam int HISTORY = 16;
   localparam int CHECK_FROM = 32;
   localparam int MAX_FAILURES = 10;
