@@ -42,6 +42,8 @@ The add-compare-select is a recursion and cannot be pipelined, so the add, the c
 
 Survivors are kept by register exchange, 72 two-bit symbols in each of four slots. Each slot's survivor registers are clock-gated: slots 2 and 3 in reduced mode, slots 1 to 3 in DFE-aided mode, all slots between blocks, and all slots during warm-up, when no symbol is recorded. The block buffer and the delay line that carries samples to the correlation sums are clock-gated with the engine. Every gate is open while the reset is asserted, so gated registers receive it.
 
+The simulation checks this gating in every bench run, from assertions in the engine and the tile, while scan is disabled. Out of reset a survivor slot's gate is open exactly at the recording steps (8 to 79) of a block whose mode uses that slot, except slot 0 in the cycle after step 79, when it takes the copy of the best survivor. The sample register and the delay line are open while a block is read. An engine that has read nothing for five cycles (the time its last result needs to leave) and takes no beat in the cycle has every gate closed, the buffer segments' included. The five cycles after the last read are left free for the gates other than the slots.
+
 Clocks, resets and test
 -----------------------
 

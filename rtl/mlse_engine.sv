@@ -270,6 +270,110 @@ module mlse_engine
       end
     end
   end
+
+  // clock gating
+  // a block is read in the 80 cycles after its last beat is written, a step
+  // reaches the add-compare-select two cycles after its read, and the result
+  // leaves three cycles after the last step, so five after the last read
+  localparam int DRAIN = 5;
+
+  logic [1:0]          check_next_mode;
+  logic [3:0][6:0]     check_step;
+  logic [3:0][1:0]     check_mode;
+  logic [2:0]          check_quiet;
+  logic                check_recording;
+  logic                check_idle;
+  logic [3:0]          slot_active;
+  logic [3:0]          slot_open;
+  logic [SEGMENTS-1:0] segment_open;
+  logic                sample_open;
+  logic                delay_open;
+  logic                step_open;
+  logic                sum_open;
+  logic                energy_open;
+
+  for (genvar index = 0; index < SEGMENTS; index++) begin : g_segment_open
+    assign segment_open[index] = g_segment[index].u_gate.enable;
+  end
+
+  assign slot_open = {u_survivor.g_slot[3].u_gate.enable, u_survivor.g_slot[2].u_gate.enable,
+                      u_survivor.g_slot[1].u_gate.enable, u_survivor.g_slot[0].u_gate.enable};
+  assign sample_open = u_sample_gate.enable;
+  assign delay_open = u_error_corr.u_delay_gate.enable;
+  assign step_open = u_acs.u_gate.enable;
+  assign sum_open = u_error_corr.u_sum_gate.enable;
+  assign energy_open = u_error_corr.u_energy_gate.enable;
+
+  // steps of the read, difference, add-compare-select and following stage,
+  // BLOCK where a stage holds none
+  always @(posedge clk) begin
+    if (segment_write[0]) begin
+      check_next_mode <= block_mode;
+    end
+
+    if (!rst_n) begin
+      check_step <= {4{7'(BLOCK)}};
+      check_quiet <= 3'(DRAIN + 1);
+    end else begin
+      check_step[3:1] <= check_step[2:0];
+      check_mode[3:1] <= check_mode[2:0];
+      if (segment_write[SEGMENTS-1]) begin
+        check_step[0] <= '0;
+        check_mode[0] <= check_next_mode;
+      end else if (check_step[0] != 7'(BLOCK)) begin
+        check_step[0] <= check_step[0] + 7'd1;
+      end
+
+      if (check_step[0] != 7'(BLOCK)) begin
+        check_quiet <= 3'd1;
+      end else if (check_quiet <= 3'(DRAIN)) begin
+        check_quiet <= check_quiet + 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (check_mode[2])
+      MODE_DFE:     slot_active = 4'b0001;
+      MODE_REDUCED: slot_active = 4'b0011;
+      default:      slot_active = 4'b1111;
+    endcase
+
+    check_recording = (check_step[2] >= 7'(WARMUP)) && (check_step[2] < 7'(BLOCK));
+    check_idle = (check_quiet > 3'(DRAIN)) && (check_step[0] == 7'(BLOCK)) && (segment_write == '0);
+  end
+
+  // the cycle after the last step is left free for slot 0, which takes the
+  // copy of the best survivor there. the drain cycles after the last read are
+  // left free for the engine's other gates
+  always @(posedge clk) begin
+    if (reset_seen && !test_enable) begin
+      if (!rst_n) begin
+        assert (&{slot_open, segment_open, sample_open, delay_open, step_open, sum_open, energy_open})
+          else $error("clock gate closed in reset: slots %b, segments %b, sample %b, delay %b, step %b, sum %b, energy %b",
+                      slot_open, segment_open, sample_open, delay_open, step_open, sum_open, energy_open);
+      end else begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if ((slot != 0) || (check_step[3] != 7'(BLOCK - 1))) begin
+            assert (slot_open[slot] == (check_recording && slot_active[slot]))
+              else $error("survivor slot %0d gate enable %b at step %0d of a mode %0d block", slot,
+                          slot_open[slot], check_step[2], check_mode[2]);
+          end
+        end
+
+        if (check_step[0] != 7'(BLOCK)) begin
+          assert (sample_open && delay_open)
+            else $error("sample gate %b, delay gate %b at read position %0d", sample_open, delay_open, check_step[0]);
+        end
+
+        if (check_idle) begin
+          assert (!(|{segment_open, sample_open, delay_open, step_open, sum_open, energy_open}))
+            else $error("clock gate open in an idle engine: segments %b, sample %b, delay %b, step %b, sum %b, energy %b",
+                        segment_open, sample_open, delay_open, step_open, sum_open, energy_open);
+        end
+      end
+    end
+  end
 `endif
 
 endmodule

@@ -271,6 +271,22 @@ module mlse_tile
         else $error("other block at phase %0d", beat_phase);
     end
   end
+
+  // table gates open in reset
+  logic [1:0][TABLE_ENTRIES-1:0] entry_open;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_open
+    for (genvar entry = 0; entry < TABLE_ENTRIES; entry++) begin : g_entry_open
+      assign entry_open[bank][entry] = g_bank[bank].g_entry[entry].u_gate.enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !tile_rst_n && !scan_en) begin
+      assert (&entry_open)
+        else $error("table entry gates %h closed in reset", ~entry_open);
+    end
+  end
 `endif
 
 endmodule
