@@ -223,5 +223,11 @@ signoff:
 	$(MAKE) top-gds top-views
 	$(MAKE) top-signoff
 	tests/xcheck.sh
-	$(MAKE) tile-checks top-checks scan-shift-tile scan-shift-top flat-timing
+	$(MAKE) tile-checks top-checks scan-shift-tile scan-shift-top flat-timing view-check
 	$(MAKE) handoff
+
+# the release bars at both levels, on the layouts that make signoff built and signed off. Nothing may be open
+.PHONY: release
+release: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
+	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile
+	$(SIGNOFF) run signoff/mlse_top.toml --release --out $(BUILD)/release_top

@@ -88,6 +88,8 @@ Commit   Change                                           Reason
 =======  ===============================================  ===============================================================
 30ff8b6  the APB half opens the link to the ``clk`` half  failing test: with ``clk`` stopped through an APB reset, a write
          only after it has seen that half in reset        completed at once, against the interface's APB rules
+5f737f0  assertions of the clock-gating rule, for         report: six mutant survivors in gate enables showed that no
+         simulation only, with no change to the netlist   run checked the gating
 =======  ===============================================  ===============================================================
 
 On the RTL of commit 30ff8b6 the benches cover 100% of the lines at both levels and 100% (tile) and 98.7% (top) of the branches.
