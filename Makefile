@@ -159,14 +159,14 @@ early: tile-early top-early
 # landing checks: the specification's lock, the design files and the bench at both levels, the tile's flow
 # through placement, its equivalence with the rtl, and the early sign-off of the placed tile and the top's netlist
 .PHONY: ci
-# mutants are drawn at both levels, each over its own modules. The top's constraints are
+# coverage and mutants are judged at both levels, mutants drawn over each level's own modules. The top's constraints are
 # checked on its netlist with the tile as a bare black box, since the tile's views come from its routed layout
 ci: tools-check
 	python3 model/test_model.py
 	tests/check_vectors.sh
 	tests/xcheck.sh
-	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/mlse_top
-	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/mlse_tile
+	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_top
+	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_tile
 	$(MAKE) tile-place tile-equiv tile-early
 	$(MAKE) top-early TILE_LIB= TILE_LEF=
 	python3 scripts/check_floorplan.py tile $(TILE)/8_placed.def --netlist $(TILE)/8_placed.v \
