@@ -34,6 +34,9 @@ top-15   mlse_top   6de99c1     routed       0 (+34.2)   0         0 (+8.0)   0 
 tile-9   mlse_tile  30ff8b6     routed       0 (+31.1)   0         0 (+1.8)   0         0        5,468       APB link fix and hold ECO
 top-16   mlse_top   30ff8b6     routed       0 (+80.0)   0         0 (+4.2)   0         0        3,503       APB link fix and hold ECO
 top-17   mlse_top   30ff8b6     routed       0 (+80.0)   0         0 (+7.3)   0         0        3,511       APB link fix and hold ECO
+top-18   mlse_top   30ff8b6     routed       0 (+98.1)   0         0 (+6.6)   0         0        3,455       Clock balance and clean sign-off
+tile-10  mlse_tile  5f737f0     routed       0 (+31.1)   0         0 (+1.8)   0         0        5,468       Clock balance and clean sign-off
+top-19   mlse_top   5f737f0     routed       0 (+98.1)   0         0 (+6.6)   0         0        3,455       Clock balance and clean sign-off
 =======  =========  ==========  ===========  ==========  ========  =========  ========  =======  ==========  ======================
 
 The area of a synthesis run is the netlist's cell area. That of a placed run includes the tap cells. The top's area is its own logic, with the tiles as black boxes. Run tile-0 was made on an uncommitted version of the RTL at five engines a tile, and is kept only for its cell count. Run tile-1 had the transmit-bus pins on M4 and M6 and tile-2 on M4 alone. Runs top-1 and top-2 are the top's flow on the views of tile-1 and tile-2, stopped at the floorplan and at scan stitching. Runs top-3 to top-10 are the top's flow through placement on the views of tile-2, and their overflow is the global route's total over capacity on all layers.
@@ -45,3 +48,5 @@ Runs top-11 to top-14 are the top's flow through routing on the views of tile-7.
 Runs tile-8 and top-15 are the flows of tile-7 and top-14 run again from an empty build folder on the RTL of commit 6de99c1, whose only change arms the tile's dispatch checks later in simulation, and on the layout scripts of commit 58a01c3, whose shared steps moved into ``flow/common``. Their flow figures equal those of tile-7 and top-14, a second build after the scripts were folded gave the same DEF, netlist, SPEF and views byte for byte, and both levels signed off.
 
 Runs tile-9, top-16 and top-17 are on the RTL of commit 30ff8b6, whose APB register crossing changed after the freeze. The tile's RTL and layout are those of tile-8, and it was signed off again with its own bench added. The top was routed anew and then mended by the ECO stage on its routed database, so its figures are those after the ECO: top-16 repaired slew and the hold ends under 3 ps, and top-17 also gave the input ports' paths the hold that timing across both levels asks for.
+
+Run top-18 is the top's flow with the tree stage that balances the tiles' mean register arrival to the top's, on the views of tile-9. Runs tile-10 and top-19 are one ``make signoff`` from an empty build folder on a clean clone of commit 48ab3c2, on the RTL of commit 5f737f0, which differs from 30ff8b6 only by assertions for simulation. Their layouts are byte for byte those of tile-9 and top-18 (the same DEF sha256). The top's area is the flow's design area less the eight tiles' outlines.
