@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later by a second reading of the same two documents. Each row gives the failing case that was shown, its severity, the fix that the design carries (or the reason for none) and the test or run that covers it. The status column says whether that test or run has been run on the design as it stands.
+The plan was examined for failing cases before design work, with only the requirements and the plan to hand, and again later in a second reading of the same two documents. Each row gives the failing case that was shown, its severity, the fix that the design carries (or the reason for none) and the test or run that covers it. The status column says whether that test or run has been run on the design as it stands.
 
 First review
 ------------
@@ -51,13 +51,13 @@ First review
      - medium
      - With the framing of R2-1 every block, block 0 included, carries its own eight warm-up samples, so no position is read before it is written.
      - four-state simulation after reset; first block after each reset against the model; gate-level runs from random starts
-     - run: four-state check, core_reset, and the gate-level runs of both levels from random starts (tile-9, top-17)
+     - run: four-state check, core_reset, and the gate-level runs of both levels from random starts (tile-10, top-19)
    * - DR-7
      - Clock gates were closed during the synchronous reset, so gated registers never saw their reset.
      - medium
      - Every functional clock gate is open while its reset is asserted.
      - four-state simulation after reset; gate-level runs from random starts and from all ones
-     - run: four-state check and the gate-level runs of both levels from random starts and all ones (tile-9, top-17)
+     - run: four-state check and the gate-level runs of both levels from random starts and all ones (tile-10, top-19)
    * - DR-8
      - Sizing ``ENGINES`` by cell count could pick 4 engines, which overran at full rate with overlapping blocks.
      - high
@@ -69,19 +69,19 @@ First review
      - medium
      - Each tile's scan pins stand over its own column, so tile chains cross the spine north to south.
      - the top's global-route congestion map
-     - run: zero global-route overflow at a 20 um spine, placed (top-9) and routed (top-14 to top-17)
+     - run: zero global-route overflow at a 20 um spine, placed (top-9) and routed (top-14 to top-19)
    * - DR-10
      - The tile's M6 between the top's M7 straps was counted at neither level.
      - medium
      - The M7 straps are on a fixed pitch aligned to the tile grid, and the tile's own drop run is fed at those crossing points.
      - sign-off drop analysis at both levels with those sources
-     - run: tile drop 0.42% fed at the M7 crossing points, top drop 0.97% fed at the bumps (tile-9, top-17)
+     - run: tile drop 0.42% fed at the M7 crossing points, top drop 0.81% (VDD) and 0.88% (VSS) fed at the bumps (tile-10, top-19)
    * - DR-11
      - A tile sized to 52% at scan insertion ends near 56% after routing.
      - medium
      - The core is sized so that the final cell area is 52%, about 48% after scan insertion.
      - the project's utilisation check on the placed and routed tile
-     - run: placed 50.0% (tile-2), routed 52.0% (tile-7 to tile-9)
+     - run: placed 50.0% (tile-2), routed 52.0% (tile-7 to tile-10)
 
 Second review
 -------------
@@ -113,4 +113,4 @@ Second review
      - medium
      - Each reset synchroniser is followed by two more flip-flops of the destination clock, and only their output serves as reset and clock-gate override, so both edges are synchronous and timed.
      - the reset crossing in sign-off's crossing check; bench runs of each reset alone in mid-traffic
-     - run: bench reset runs pass, and the crossing checks of both levels pass (tile-9, top-17)
+     - run: bench reset runs pass, and the crossing checks of both levels pass (tile-10, top-19)

@@ -3,7 +3,7 @@ Floorplan
 
 ``mlse_top`` is one rectangle with eight ``mlse_tile`` blocks in two rows of four. The south row holds ``u_tile0`` to ``u_tile3`` in orientation R0 and the north row ``u_tile4`` to ``u_tile7`` in MX, each row from west to east, so that the spine-facing edge of every tile looks at the spine between the rows. The spine holds the registers of the dispatch and result trees, each at the tile pins it serves, and the framer, dispatcher, reassembly, tail estimator and APB registers between the two inner columns. A narrow column at the west edge holds the transmit-bus entry registers of each row, and one at the east edge the exit registers. Every size below follows from the tile's outline, which the top's floorplan reads from the tile's abstract, so the same scripts serve whatever outline the tile reaches.
 
-The figures in this chapter come from run top-9 of the runs table (the top placed by ``make top-place`` and read by ``make top-report``), on the abstract that ``make tile-views`` wrote from the placed tile of run tile-2 (outline 127.008 x 86.400 um), unless they name run top-14. That run placed and routed the top on the abstract and timing views of the routed tile of run tile-7, whose outline is the same.
+The figures in this chapter come from run top-9 of the runs table (the top placed by ``make top-place`` and read by ``make top-report``), on the abstract that ``make tile-views`` wrote from the placed tile of run tile-2 (outline 127.008 x 86.400 um), unless they name another run. Runs top-14 to top-19 placed and routed the top on the abstract and timing views of the routed tiles of runs tile-7 to tile-10, whose outline is the same.
 
 Sizes
 -----
@@ -29,7 +29,7 @@ Outline
 
 The outline of both levels was fixed at the RTL freeze and stands in the limits as a goal on each level's die area. The tile's core is sized so that its routed cells (taps, clock tree, repair and hold cells, no fill) fill 52% of it. In run tile-9 those cells take 5,468 um2, which needs a core of 5,468 / 0.52 = 10,516 um2. The floorplan rounds the core to whole rows and sites at an aspect of about 1.5 (124.848 x 84.240 um, 10,517 um2), and a ring of four rows' width (1.08 um) on every side brings the die to 127.008 x 86.400 um, 10,973.5 um2. The goal is at most 11,000 um2.
 
-The top's outline follows from the tile's. Eight tiles of at most 11,000 um2 in two rows of four, channels of at most 10 um, the 20.2 um spine and the two edge columns of 12.5 um give at most about 563 x 193.6 um, so the goal is at most 109,000 um2. With channels of 2.784 um the die is 541.384 x 193.590 um, 104,806 um2. ``signoff run --only lock,placement,goals`` passed both goals on the layouts of runs tile-9 and top-18 (10,973 and 104,810 um2 as the command measures them).
+The top's outline follows from the tile's. Eight tiles of at most 11,000 um2 in two rows of four, channels of at most 10 um, the 20.2 um spine and the two edge columns of 12.5 um give at most about 563 x 193.6 um, so the goal is at most 109,000 um2. With channels of 2.784 um the die is 541.384 x 193.590 um, 104,806 um2. ``signoff run --only lock,placement,goals`` passed both goals on the layouts of runs tile-9 and top-18, and the whole sign-off of runs tile-10 and top-19 on the same layouts (10,973 and 104,807 um2).
 
 Spine
 -----
@@ -109,7 +109,7 @@ Ports that lead to a tile are found by tracing each port through buffers and the
 
 A tile's scan ports cross the north tile of their column on M7. Their port buffers are fixed before global placement in the six spine rows below the north tiles, at the x of their pin, and the nets from those buffers to the pins are kept from the repairs. Left free, the buffers and the repairs' repeaters went to the top corners of the edge columns, the nearest rows to a pin over a tile, and the nets ran along the die edge on the thin layers at up to 514 ps of slew (the record Top routing and sign-off).
 
-After the first detailed route, a pin that the router reaches from the next M7 track moves onto that track, once, and its net is routed again. The router jogs to the pin's own track at the die edge otherwise, where the two V6 cuts of a one-track jog stand 32 nm apart. Such a pin is still on a track and as far from the straps as the wire beside it, but no longer on every fourth track. Run top-14 moved 25 of them.
+After the first detailed route, a pin that the router reaches from the next M7 track moves onto that track, once, and its net is routed again. The router jogs to the pin's own track at the die edge otherwise, where the two V6 cuts of a one-track jog stand 32 nm apart. Such a pin is still on a track and as far from the straps as the wire beside it, but no longer on every fourth track. Run top-14 moved 25 of them and run top-19 moved 26.
 
 Edge columns
 ------------
@@ -197,7 +197,7 @@ average of the top's cells                 3.0 mV       3.0 mV
 budget of the top                                                    12.6 mV
 =========================================  ===========  ===========  ========
 
-These figures are estimates at planning power. The worst cell stands in the top rows of the spine above column 2, where the tail estimator is densest, and it comes within 1.2 mV of the budget. The peak workload's own power decides, through the sign-off drop analysis at both levels. On the routed top of run top-14 that analysis, with the tiles at the 17.66 mW of their own run and the top at 157.98 mW in all, found 6.41 mV (0.92%) on VDD at a clock buffer of the spine and 6.03 mV (0.86%) on VSS, against the top's 1.8%. M5 straps in the spine rows are therefore not needed. M6 straps would close the M6 tracks that the spine height counts on.
+These figures are estimates at planning power. The worst cell stands in the top rows of the spine above column 2, where the tail estimator is densest, and it comes within 1.2 mV of the budget. The peak workload's own power decides, through the sign-off drop analysis at both levels. On the routed top of run top-14 that analysis, with the tiles at the 17.66 mW of their own run and the top at 157.98 mW in all, found 6.41 mV (0.92%) on VDD at a clock buffer of the spine and 6.03 mV (0.86%) on VSS, and on that of run top-19 (157.99 mW) 5.68 mV (0.81%) on VDD and 6.14 mV (0.88%) on VSS, against the top's 1.8%. M5 straps in the spine rows are therefore not needed. M6 straps would close the M6 tracks that the spine height counts on.
 
 Feed points
 ~~~~~~~~~~~
@@ -212,7 +212,7 @@ Floorplan and scan checks
 =====================  =====================================================================================
 Rule                   Check
 =====================  =====================================================================================
-utilisation            placed tile between 45% and 51% of its core (52% once routed, fill excluded)
+utilisation            placed tile between 45% and 51% of its core, and between 50% and 52% once routed (fill excluded)
 keep-outs              no cell in a placement blockage, over a tile or in a channel
 pin sides              as in the pin table for the top; for the tile ``txb_in`` west, ``txb_out`` east, others north
 orientation            ``u_tile0`` to ``u_tile3`` R0 in the south row, ``u_tile4`` to ``u_tile7`` MX in the north row

@@ -3,7 +3,7 @@ Chip integration
 
 ``mlse_top`` is placed on the chip as a hard block, 24 times, three copies to each 106.25 Gb/s lane. Each copy decides every third 64-symbol block of its lane on 32 sequence engines in eight hardened tiles, at 850 MHz on ``clk``, and passes a 512-bit transmit bus of another block through with a fixed latency of six cycles. Its registers are reached over APB on ``pclk``. The block is one rectangle of 541.384 x 193.590 um with its signal pins on the four edges and its supply on M9 straps under a bump array of its own. The ports and registers are defined in the interface specification, and the layout in the floorplan chapter.
 
-Both levels are signed off by one ``make signoff`` on commit 48ab3c2, the tile by run tile-10 and the top, with the tile's GDS and views inside it, by run top-19. Every figure below names the run that produced it, and the run-dependent figures stand in tables so that a later run can replace them. The slacks below are those of setup at the slow corner and hold at the slow and fast corners, with 5% derates on cells and nets, 28 ps of setup uncertainty and 8 ps of hold uncertainty.
+Both levels are signed off by one ``make signoff`` on commit 48ab3c2, the tile by run tile-10 and the top, with the tile's GDS and views inside it, by run top-19. The slacks below are those of setup at the slow corner and hold at the slow and fast corners, with 5% derates on cells and nets, 28 ps of setup uncertainty and 8 ps of hold uncertainty.
 
 ==============================================  ==================================================  =================
 Timing at sign-off                              Slack                                               Run
@@ -122,7 +122,7 @@ typical  231.9       269.6       127.2        137.0        251.7           276.9
 fast     190.9       226.0       105.4        113.7        209.5           233.4           top-19
 =======  ==========  ==========  ===========  ===========  ==============  ==============  ========
 
-The max arc belongs to the latest register with its late derate, so it lies 28.8 ps (SS) above the mean from which the budgets count. A chip tree balanced on the arc alone clocks the block's registers that much before its own. The block's own top balances its tiles in the same way: the tree stage gives each tile's ``clk`` pin the difference between the two figures as a latency of its own, which the tree builder builds as skew (the floorplan chapter, section Clock tree). The chip's tree should do the same for each copy, with 28.8 ps at SS.
+The max arc belongs to the latest register with its late derate, so it lies 28.8 ps (SS) above the mean from which the budgets count. A chip tree balanced on the arc alone clocks the block's registers that much before its own. The top balances its tiles in the same way. Its tree stage gives each tile's ``clk`` pin the difference between the two figures as a latency of that pin, which the tree builder builds as skew (the floorplan chapter, section Clock tree). Sign-off's mean arrival at the top's registers (397.7 ps at SS in run top-19, in the table below) is 72 ps above the views' mean, because the constraints put a driving cell on ``clk`` and its slow edge reaches the root buffer. The views count from an ideal edge at the pin and leave that delay to the chip. The chip's tree should do the same for each copy, with 28.8 ps at SS.
 
 Every port budget counts from the mean arrival of the clock at the block's own registers, not from the clock pin. Sign-off times the top with the tiles as macros, so that mean is taken over the top's registers alone. The SDC of each mode names the register whose clock arrives nearest that mean as the reference of every port delay. The setup uncertainty and the derates come on top of each budget.
 
@@ -173,7 +173,7 @@ Reset alone              Effect
                          ``clk`` stopped every access after an APB reset waits until ``clk`` runs again.
 =======================  ==============================================================================================
 
-The two resets are independent, and either may be asserted or released at any time. At power-up both are held asserted while both clocks run, since the internal resets act only at clock edges. A core reset takes the bank, the tables and the mode from the ``clk``-side configuration as it stands when the reset ends. A configuration other than the reset values therefore applies from the first block when ``presetn`` is released first, the registers are written, and ``rst_n`` is released after the last write has completed. Otherwise a write takes effect at the first window end after the ``clk`` side holds it. The benches exercise a core reset as short as two ``clk`` cycles and APB resets of six ``pclk`` cycles.
+The two resets are independent, and either may be asserted or released at any time. At power-up both are held asserted while both clocks run, since the internal resets act only at clock edges. A core reset takes the bank, the tables and the mode from the ``clk``-side configuration as it stands when the reset ends. A configuration other than the reset values therefore applies from the first block when ``presetn`` is released first, the registers are written, and ``rst_n`` is released after the last write has completed. Otherwise a write takes effect at the first window end after the ``clk`` side holds it. The benches exercise a core reset as short as two ``clk`` cycles and APB resets of six ``pclk`` cycles (bench runs core_reset and apb_reset, sign-off of run top-19).
 
 ``test_mode`` holds both reset synchronisers released, so neither reset acts in test mode.
 
@@ -234,10 +234,10 @@ Configuration and status cross between ``pclk`` and ``clk`` through request and 
 Known limitations
 -----------------
 
-* The tile's fast-corner hold is met by 0.6 ps on its own (``dsp_data[141]`` into its input register, run tile-10), and by 35.1 ps across both levels. Its utilisation is 52.0%, so a larger own margin would cost area.
+* The tile's fast-corner hold is met by 0.6 ps on its own (``dsp_data[141]`` into its input register, run tile-10), and by 35.1 ps across both levels. A larger hold margin in the tile would cost area, since its utilisation is already 52.0%.
 * The chip's clock tree must balance each copy on the mean register latency (table above), not on the Liberty's max arc.
 * The top's Liberty views agree with flat timing of the routed block within 3.3 ps for every port group at SS, TT and FF, except input hold of ``smp_*``, which reads 5.1 to 5.6 ps better in the view (``make view-check``, run top-19). They have not served a level above.
 * The DRC deck looks at a sample of windows, 220 of the top's 1,100 and 36 of the tile's 117 in a run.
 * The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the cells' pins and extracts no device. The antenna check of sign-off did not apply at either level.
 * The block is about 32% over the 200,000 cells first planned, with 264,646 cells at synthesis at four engines a tile.
-* Mutant survivors remain in both benches, each argued from the RTL to change no output.
+* Six mutant survivors are clock-gate enables that affect power only (four in the tile's draw, two in the top's), and two of the top's cannot be reached from its ports (run top-19).

@@ -8,7 +8,7 @@ Rates and sizes
 
 A lane carries 53.125 GBd, so one copy decides 17.71 GBd, which is 20.83 symbols in each cycle of the 1.176 ns core clock. Each block of 64 decided symbols arrives with its eight warm-up and eight tail samples, so the copy needs 26.04 input samples a cycle, within the 32 of the sample port.
 
-An engine decides 64 symbols in 80 cycles, 0.8 a cycle. ``8 * ENGINES`` engines decide ``6.4 * ENGINES`` symbols a cycle, and at least 4 engines are needed for 20.83. ``ENGINES`` may be 4 to 6, and the first synthesis set it to 4 (see the sizing record under runs). The block was planned at about 200,000 cells. At four engines a tile it is about 265,000 at synthesis (about 31,400 a tile and 13,400 of the top's own), the sizing record's figures, which replace the planned size. At the full input rate of 32 samples a cycle a block arrives every 2.5 cycles, so the copy decides at most 25.6 symbols a cycle, and at 4 engines every engine is busy in every cycle.
+An engine decides 64 symbols in 80 cycles, 0.8 a cycle. ``8 * ENGINES`` engines decide ``6.4 * ENGINES`` symbols a cycle, and at least 4 engines are needed for 20.83. ``ENGINES`` may be 4 to 6, and the first synthesis set it to 4 (the run record Engines per tile). The block was planned at about 200,000 cells. At four engines a tile it is about 265,000 at synthesis (about 31,400 a tile and 13,400 of the top's own), the sizing record's figures, which replace the planned size. At the full input rate of 32 samples a cycle a block arrives every 2.5 cycles, so the copy decides at most 25.6 symbols a cycle, and at 4 engines every engine is busy in every cycle.
 
 ========================================  ============  ============================================
 Quantity                                  Value         Reason
@@ -38,7 +38,7 @@ The tail estimator adds up the correlation sums of a window of blocks, forms the
 Engine
 ------
 
-The add-compare-select is a recursion and cannot be pipelined, so the add, the compare, the select and the per-survivor selection of the next branch metrics (the difference ``y - E[t][a]`` chosen by the new state tag, less ``T[c]`` chosen by the new second-previous symbol, saturated to 63) must close within one cycle. Forming the 64 branch metrics of every sample ahead of the loop would take the selection out of it, but it cost about 2,300 more cells an engine (run record ``acs_unit``). Every mode uses a single comparator level. Full mode compares the four candidates of each state in six pairs. Reduced mode forms its eight candidates and all 28 pairwise compares at once and derives the per-state winners and the best two states from the compare results by logic. Two compare levels in series would need about 300 ps more than the period at SS, so reduced mode is the first path to time.
+The add-compare-select is a recursion and cannot be pipelined, so the add, the compare, the select and the per-survivor selection of the next branch metrics (the difference ``y - E[t][a]`` chosen by the new state tag, less ``T[c]`` chosen by the new second-previous symbol, saturated to 63) must close within one cycle. Forming the 64 branch metrics of every sample ahead of the loop would take the selection out of it, but it cost about 2,300 more cells an engine (the run record ACS unit timing). Every mode uses a single comparator level. Full mode compares the four candidates of each state in six pairs. Reduced mode forms its eight candidates and all 28 pairwise compares at once and derives the per-state winners and the best two states from the compare results by logic. Two compare levels in series would need about 300 ps more than the period at SS, so reduced mode is the first path to time.
 
 Survivors are kept by register exchange, 72 two-bit symbols in each of four slots. Each slot's survivor registers are clock-gated: slots 2 and 3 in reduced mode, slots 1 to 3 in DFE-aided mode, all slots between blocks, and all slots during warm-up, when no symbol is recorded. The block buffer and the delay line that carries samples to the correlation sums are clock-gated with the engine. Every gate is open while the reset is asserted, so gated registers receive it.
 
@@ -76,7 +76,7 @@ Ports                                          Input delay      Output delay    
 
 The transmit bus crosses a row with one register stage a tile. The registers of a tile stand in a column beside its west edge, so a stage runs from that column across the whole tile (about 125 um on M4 and M6), through a channel of at most 10 um, and into the next tile's column. Inside the source tile it may take 1,176 - 294 = 882 ps, outside it 294 ps, of which the receiving tile's share from its west pins to its column is 1,176 - 941 = 235 ps. The two budgets add up to one period at every tile boundary. Every budget counts from the mean arrival of the clock at the registers, and the setup uncertainty of 28 ps and the 5% derates come on top of each.
 
-The minimum input delay of every tile input is 0 ps. Every input comes from a register of the top or of the neighbouring tile, whose data cannot change before its own clock edge and clock-to-output time, so the top can guarantee no less once its registers and the tiles' are clocked at the same mean. Flat timing across both levels (run top-18) finds the earliest data at the tiles' ``dsp_`` inputs 14.1 ps after the tile's mean register arrival at FF (44.1 ps at SS), at ``scan_in`` 9.6 ps and at ``txb_in`` 13.5 ps. The tile's tightest hold, +0.6 ps at FF from ``dsp_data[141]`` into ``beat[141]`` in its own sign-off, reads +35.1 ps there, so the budget stays as it is.
+The minimum input delay of every tile input is 0 ps. Every input comes from a register of the top or of the neighbouring tile, whose data cannot change before its own clock edge and clock-to-output time, so the top can guarantee no less once its registers and the tiles' are clocked at the same mean. Flat timing across both levels (runs top-18 and top-19) finds the earliest data at the tiles' ``dsp_`` inputs 14.1 ps after the tile's mean register arrival at FF (44.1 ps at SS), at ``scan_in`` 9.6 ps and at ``txb_in`` 13.5 ps. The tile's tightest hold, +0.6 ps at FF from ``dsp_data[141]`` into ``beat[141]`` in its own sign-off, reads +35.1 ps there, so the budget stays as it is.
 
 RTL freeze
 ----------
@@ -92,4 +92,4 @@ Commit   Change                                           Reason
          simulation only, with no change to the netlist   run checked the gating
 =======  ===============================================  ===============================================================
 
-On the RTL of commit 30ff8b6 the benches cover 100% of the lines at both levels and 100% (tile) and 98.7% (top) of the branches.
+On the RTL of commit 5f737f0 the benches cover 100% of the lines and of the branches at both levels (runs tile-10 and top-19).

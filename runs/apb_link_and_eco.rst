@@ -58,9 +58,9 @@ Run top-16 ended ``SIGNOFF PASS mlse_top`` (29 passed, record written), but the 
     flat timing: hold  worst slack     -5.0 ps, tns       -7.9 ps    (SS)
     flat timing: hold  worst slack     -5.6 ps, tns      -50.0 ps    (FF, smp_data[60] to u_framer.beat_data[60])
 
-The input budgets count from the mean clock arrival at the registers. Sign-off times the top with the tiles as macros, so its mean is that of the top's own registers (370.7 ps at SS). Flat timing also counts the tiles' registers, nine in ten of the whole, and on the tree of this layout these are clocked up to 20 ps (SS) and 16 ps (FF) before the top's own, so the reference falls earlier and the input paths lose that much hold. The framer's registers stand late in the tree as well (398.6 ps), so those paths had the least hold to give. In run top-14 the tiles' registers lay within 7 ps of the top's mean, and flat hold read +2.3 ps.
+The input budgets count from the mean clock arrival at the registers. Sign-off times the top with the tiles as macros, so its mean is that of the top's own registers (370.7 ps at SS). Flat timing also counts the tiles' registers, nine in ten of the whole, and on the tree of this layout these are clocked up to 33 ps (SS) and 23 ps (FF) before the top's own (as measured later, in the record Clock balance across the levels and the clean sign-off), so the reference falls earlier and the input paths lose that much hold. The framer's registers stand late in the tree as well (398.6 ps), so those paths had the least hold to give. In run top-14 the tiles' registers lay within 7 ps of the top's mean, and flat hold read +2.3 ps.
 
-The ECO stage now gives paths from input ports a margin of their own, 22 ps at SS and 15 ps at FF, and a delay cell each below it (commit bb9f213). On the same routed layout that took 135 sample inputs, with the 16 slew repairs and no router violation.
+The ECO stage then gave paths from input ports a margin of their own, until the tree change of run top-18 removed its cause, 22 ps at SS and 15 ps at FF, and a delay cell each below it (commit bb9f213). On the same routed layout that took 135 sample inputs, with the 16 slew repairs and no router violation.
 
 ======================================  =========  =========  =========  =========
 Top (ps)                                SS setup   SS hold    FF setup   FF hold
@@ -124,7 +124,7 @@ The project's checks on the same clone, after sign-off:
     flat timing: hold  worst slack      6.7 ps, tns        0.0 ps    (SS)
     flat timing: hold  worst slack      1.1 ps, tns        0.0 ps    (FF)
 
-``make handoff`` then wrote both levels' views and the drop maps (``mlse_top_VDD_drop.png`` and ``mlse_top_VSS_drop.png`` here are those of top-17, and the tile's are unchanged). Sign-off's DRC deck was also run with ``--seed 2`` on the routed top of top-16 and with seeds 2 and 3 on the tile, on other windows, and passed each time.
+``make handoff`` then wrote both levels' views and the drop maps (the maps in this folder have since been replaced by those of runs tile-10 and top-19). Sign-off's DRC deck was also run with ``--seed 2`` on the routed top of top-16 and with seeds 2 and 3 on the tile, on other windows, and passed each time.
 
 Not run
 -------

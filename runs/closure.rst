@@ -76,14 +76,14 @@ With the line back the check passes at both levels (top: 2,051 pins, 2,264 recta
 Tests
 -----
 
-The surviving mutants in clock-gate enables showed that no run checked the gating of idle survivor slots. Assertions in the engine and the tile now hold every gate to the rule that the specification states (simulation only, commit 5f737f0), and each of the six survivors' changes, applied by hand to a copy of the RTL, fails the benches. Sign-off's mutant runs simulate a flattened netlist without assertions, so those six stay survivors of its draw. Each only opens a gate more often, or closes one in reset on registers that have no reset and whose contents no output reads.
+The surviving mutants in clock-gate enables showed that no run checked the gating of idle survivor slots. Assertions in the engine and the tile now hold every gate to the rule that the specification states (simulation only, commit 5f737f0), and each of the six survivors' changes, applied to a copy of the RTL, fails the benches. Sign-off's mutant runs simulate a flattened netlist without assertions, so those six stay survivors of its draw. Each only opens a gate more often, or closes one in reset on registers that have no reset and whose contents no output reads.
 
 The engines run of the bench now reaches the three branches of the tail estimator that no run reached: the window length written above 12 and below 7, and the saturation of the error energy and of the tail energy, each checked against the model through the APB status registers (commit 3cae5d3). The top's branch coverage rose from 98.7% to 100%.
 
 The clean sign-off
 ------------------
 
-``make signoff`` ran from an empty build folder on a clean clone of commit 48ab3c2 in 67 minutes and 32 seconds, with a dry run of the test command beside it for the first 19 minutes. It rebuilt both levels to GDS, the top's ECO stage included, ran the sign-off command on the tile and then on the top, the four-state reset check, the floorplan and SLVT checks of both levels, scan shift through every chain, flat timing at SS and FF, the view check at SS, TT and FF and ``make handoff``, and ended with exit status 0. The layouts are those of tile-9 and top-18, byte for byte.
+``make signoff`` ran from an empty build folder on a clean clone of commit 48ab3c2 in 67 minutes and 32 seconds, with ``make ci`` running beside it for its first 19 minutes, which passed in 19 minutes 14 seconds. It rebuilt both levels to GDS, the top's ECO stage included, ran the sign-off command on the tile and then on the top, the four-state reset check, the floorplan and SLVT checks of both levels, scan shift through every chain, flat timing at SS and FF, the view check at SS, TT and FF and ``make handoff``, and ended with exit status 0. The layouts are those of tile-9 and top-18, byte for byte.
 
 ::
 
@@ -122,12 +122,12 @@ bench branches covered                                 98.7%                 100
 mutants caught, main and control draws                 29/30, 17/20          29/30, 17/20
 =====================================================  ====================  ====================
 
-The tightest hold at SS is now a scan link in shift mode, from an APB status register clocked behind the clock mux to a spine register, which the tree of the APB registers reaches earlier than the longer ``clk`` tree. The tile's figures are those of tile-9: setup +43.2 ps, hold +11.9 ps (SS) and +0.6 ps (FF), 17.66 mW, drop 0.42% (VDD) and 0.39% (VSS), utilisation 52.0%, mutants 28 of 30 and 18 of 20 (28 of 30 and 16 of 20 by the top's bench alone, which is what a release counts), coverage 100% of lines and branches.
+The ECO stage added or resized 27 cells on nets near their slew limit and added no delay cell. The tightest hold at SS is now a scan link in shift mode, from an APB status register clocked behind the clock mux to a spine register, which the tree of the APB registers reaches earlier than the longer ``clk`` tree. The tile's figures are those of tile-9: setup +43.2 ps, hold +11.9 ps (SS) and +0.6 ps (FF), 17.66 mW, drop 0.42% (VDD) and 0.39% (VSS), utilisation 52.0%, mutants 28 of 30 and 18 of 20 (28 of 30 and 16 of 20 by the top's bench alone, which is what a release counts), coverage 100% of lines and branches.
 
 Drop at 1.25 times the workload's power
 ---------------------------------------
 
-``scripts/ir_tiles.py`` adds, for each copy and rail, the top's drop at the copy's supply terminal to the tile's own worst drop scaled to the copy's current, and multiplies by 1.25. Sign-off reports no power for each copy, so a copy's current is the sum of the M6 to M7 via currents at its feed points in the top's analysis (209.2 mA for VDD over the eight copies, 2 to 4% above the tile's own run). The top's drop is read at the copy's terminal, where the analysis draws the copy's whole current at one node, so both the top share and the scaling err high.
+``scripts/ir_tiles.py`` adds, for each copy and rail, the top's drop at the copy's supply terminal to the tile's own worst drop scaled to the copy's current, and multiplies by 1.25. Sign-off reports no power for each copy, so a copy's current is the sum of the M6 to M7 via currents at its feed points in the top's analysis (209.2 mA for VDD over the eight copies, 1.7 to 4.5% above the tile's own run). The top's drop is read at the copy's terminal, where the analysis draws the copy's whole current at one node, so both the top share and the scaling err high.
 
 =======  ======  ===========  ============  ================
 Tile     Rail    Top share    Tile share    Sum at 1.25x
@@ -153,8 +153,9 @@ The LEF-against-GDS check passed at both levels (top: 541.384 x 193.59 um, 2,051
 Not run or not closed
 ---------------------
 
-* The twelve runs of the bench took 40.0 s together in the top's sign-off of this run (26.8 s on an idle machine), at the 40 s that the sign-off's rules ask for, and the check still passed.
-* The six clock-gate enable survivors stay survivors of the sign-off's draw, since its mutant runs carry no assertion. The top's survivors 10 and 99 are unreachable from the top's ports: ``dsp_other`` of an even tile is zero at every phase-2 beat because the framer and the dispatcher share one reset, and a spine valid bit stuck high writes nothing without an engine select.
+* The twelve runs of the bench took 40.05 s together in the top's sign-off of this run, just over the 40 s above which the sign-off command warns that its gate-level and mutant runs slow down. The check passed.
+* The run was not recorded (``--record``), so ``runs/signoff.csv`` keeps the figures of tile-9 and top-17, against which its record check passed.
+* The six clock-gate enable survivors stay survivors of the sign-off's draw, since its mutant runs carry no assertion. The top's survivors 10 and 99 are unreachable from the top's ports: ``dsp_other`` of an even tile is zero at every phase-2 beat, since the second block of such a beat is odd-numbered and goes to an odd tile, and a spine valid bit stuck high writes nothing without an engine select.
 * The DRC deck samples windows, as in earlier runs.
 * The tile's hold at FF is still met by 0.6 ps on its own, and by 35.1 ps in flat timing.
 

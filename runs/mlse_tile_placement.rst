@@ -6,16 +6,16 @@ The tile was synthesized, floorplanned, given its pins, taps and power grid, swa
 Cell counts
 -----------
 
-==========================  ===========  ===========  ===========  ======
-Netlist                     Cells        Flip-flops   Area (um2)   SLVT
-==========================  ===========  ===========  ===========  ======
-tile, five engines (tile-0) 50,557       9,650        7,410.6      4.9%
-tile, synthesized           31,392       6,614        4,565.9      12.6%
-tile, placed                33,204       6,614        5,217.4      15.3%
-top's own logic             13,379       5,498        2,191.1      0.4%
-==========================  ===========  ===========  ===========  ======
+============================  ===========  ===========  ===========  ======
+Netlist                       Cells        Flip-flops   Area (um2)   SLVT
+============================  ===========  ===========  ===========  ======
+tile, five engines (tile-0)   50,557       9,650        7,410.6      4.9%
+tile, synthesized             31,392       6,614        4,565.9      12.6%
+tile, placed                  33,204       6,614        5,217.4      15.3%
+top's own logic               13,379       5,498        2,191.1      0.4%
+============================  ===========  ===========  ===========  ======
 
-The first synthesis of the tile, at five engines, came to about twice the plan's estimate of 24,000 cells. The RTL now has four engines a tile, and the block holds about 8 x 33,204 + 13,379 = 279,000 cells after placement. The placed tile has 1,812 cells more than its netlist, 1,265 inverters and 548 buffers that timing-driven global placement put in, 3.5% of the cell area.
+The first synthesis of the tile, at five engines, came to about twice the first estimate of 24,000 cells. The RTL now has four engines a tile, and the block holds about 8 x 33,204 + 13,379 = 279,000 cells after placement. The placed tile has 1,812 cells more than its netlist, 1,265 inverters and 548 buffers that timing-driven global placement put in, 3.5% of the cell area.
 
 Floorplan
 ---------
@@ -43,17 +43,17 @@ The top's flow then stopped at its own scan stitching, because its 5,492 scan fl
 Timing and congestion
 ---------------------
 
-=============================================  ==============
-Figure                                         Value
-=============================================  ==============
-worst setup slack                              +55.1 ps
-setup WNS and TNS                              0 and 0
-worst hold slack (scan ``SI`` paths)           -10.4 ps
-transmit-bus crossing, register to ``txb_out`` +600.3 ps
-``txb_in`` to its register                     +175.7 ps
-global route usage, M2 to M6                   22.3%
-global route overflow                          0
-=============================================  ==============
+================================================  ==============
+Figure                                            Value
+================================================  ==============
+worst setup slack                                 +55.1 ps
+setup WNS and TNS                                 0 and 0
+worst hold slack (scan ``SI`` paths)              -10.4 ps
+transmit-bus crossing, register to ``txb_out``    +600.3 ps
+``txb_in`` to its register                        +175.7 ps
+global route usage, M2 to M6                      22.3%
+global route overflow                             0
+================================================  ==============
 
 The hold misses are the shift paths from one flip-flop's ``QN`` straight into the next one's ``SI``, which clock tree synthesis and hold repair still have to cover. The global route found its tightest spot at (52.4, 29.6) um, a square of 2.3 um filled to 109% of what detailed routing can take, with 0.3% of the die above 100%. The picture (``mlse_tile_placed.png``) shows the cells drawn toward the spine pins on the north edge, the transmit-bus column along the west edge, and empty space in the two southern corners.
 
@@ -62,15 +62,15 @@ Worst paths
 
 Fifteen of the twenty worst endpoints are the add-compare-select recursion of one engine, from a step flag or a path metric to a pick select of the survivor exchange. The other five run from a path metric to the error magnitude of ``u_error_corr``. Levels count the cells between the two flip-flops.
 
-=====  ============================================  ================================================  ======
-Slack  Start                                         End                                               Levels
-=====  ============================================  ================================================  ======
-55.1   ``g_engine[0].u_engine.acs_flags[8]``         ``g_engine[0].u_engine.u_acs.picked[53]``         31
-57.4   ``g_engine[3].u_engine.acs_flags[8]``         ``g_engine[3].u_engine.u_acs.picked[5]``          33
-61.8   ``g_engine[3].u_engine.acs_flags[8]``         ``g_engine[3].u_engine.u_acs.picked[1]``          32
-67.1   ``g_engine[3].u_engine.u_acs.metric[11]``     ``g_engine[3].u_engine.u_error_corr.magnitude[3]`` 29
-67.6   ``g_engine[1].u_engine.acs_flags[8]``         ``g_engine[1].u_engine.u_acs.picked[82]``         34
-=====  ============================================  ================================================  ======
+=====  ============================================  ==================================================  ======
+Slack  Start                                         End                                                 Levels
+=====  ============================================  ==================================================  ======
+55.1   ``g_engine[0].u_engine.acs_flags[8]``         ``g_engine[0].u_engine.u_acs.picked[53]``           31
+57.4   ``g_engine[3].u_engine.acs_flags[8]``         ``g_engine[3].u_engine.u_acs.picked[5]``            33
+61.8   ``g_engine[3].u_engine.acs_flags[8]``         ``g_engine[3].u_engine.u_acs.picked[1]``            32
+67.1   ``g_engine[3].u_engine.u_acs.metric[11]``     ``g_engine[3].u_engine.u_error_corr.magnitude[3]``  29
+67.6   ``g_engine[1].u_engine.acs_flags[8]``         ``g_engine[1].u_engine.u_acs.picked[82]``           34
+=====  ============================================  ==================================================  ======
 
 The worst path carries ten full adders and a majority gate ahead of the select logic. Its largest load is 11.8 fF, where an ``INVx6`` spreads the step flag. The path is logic depth in the RTL, not wire.
 

@@ -3,7 +3,7 @@ Top placement
 
 The top was synthesized with the tiles as black boxes, floorplanned, given its pins, power grid and scan flip-flops, placed, stitched into its 20 chains and legalized by ``make top-place`` on the RTL of commit 61fd3a9. The tile entered as the abstract and slow-corner timing view that ``make tile-views`` wrote from the placed tile of run tile-2, so all top figures rest on an ideal-clock estimate of the tile. ``make top-report`` read the timing, the free tracks of the spine, a global route and the supply drop at planning power, ``make top-image`` drew ``mlse_top_placed.png``, and ``make top-sources`` wrote both levels' feed points into ``signoff/``. Every run used 2 or 4 threads, where the tools' make include fixes 6, so a rerun at 6 threads can differ in the last digits.
 
-Runs top-5, top-6, top-7, top-8 and top-10 are trials of the flow of their time with one setting changed, made from a copy of the flow scripts. Run top-9 is the flow as it now stands.
+Runs top-5, top-6, top-7, top-8 and top-10 are trials of the flow of their time with one setting changed, made from a copy of the flow scripts. Run top-9 was the flow of that time.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 Top routing and sign-off
 ========================
 
-The top was taken from placement to a routed, filled database on the RTL of commit de9eaa4 and on the views of the routed tile of run tile-7, by ``make top-final``. ``make top-gds`` streamed it with the eight tile GDS, ``make top-checks`` held it to the floorplan and SLVT targets, ``make top-route-image`` drew ``mlse_top_routed.png``, and ``signoff run signoff/mlse_top.toml --out build/signoff_top`` judged it. Runs top-11 to top-14 of the runs table are the steps of this work, and run top-14 is the flow as it now stands. Every run used the 6 threads of the tools' make include. The tools' own lines behind the figures are kept in ``tools/logs/mlse_top_routed.txt``.
+The top was taken from placement to a routed, filled database on the RTL of commit de9eaa4 and on the views of the routed tile of run tile-7, by ``make top-final``. ``make top-gds`` streamed it with the eight tile GDS, ``make top-checks`` held it to the floorplan and SLVT targets, ``make top-route-image`` drew the routed picture (``mlse_top_routed.png`` in this folder now shows run top-19), and ``signoff run signoff/mlse_top.toml --out build/signoff_top`` judged it. Runs top-11 to top-14 of the runs table are the steps of this work, and run top-14 was the flow of that time. Every run used the 6 threads of the tools' make include. The tools' own lines behind the figures are kept in ``tools/logs/mlse_top_routed.txt``.
 
 Placement
 ---------
@@ -224,4 +224,4 @@ Both lie within the top's share of 1.8%, and with the tile's own 0.40% the two l
 Not run
 -------
 
-The top's own equivalence job was not run on the routed netlist, where sign-off's equiv and rtl checks stand in, and the flow writes no hand-off views of the top yet (abstract, Liberty, netlist and SPEF for chip integration). The ``record`` check waits for the top's row in ``runs/signoff.csv``. The figures of the flow come from run top-14 and its build folder, and those of sign-off from its run in ``build/signoff_top``.
+The top's own equivalence job was not run on the routed netlist, where sign-off's equiv and rtl checks stand in, and the flow of that time wrote no hand-off views of the top (abstract, Liberty, netlist and SPEF for chip integration). The ``record`` check waits for the top's row in ``runs/signoff.csv``. The figures of the flow come from run top-14 and its build folder, and those of sign-off from its run in ``build/signoff_top``.

@@ -59,12 +59,12 @@ coverage               100% lines, 100% branches         100% lines, 98.7% branc
 gate-level runs        24 of 24                          24 of 24
 =====================  ================================  ==================================================
 
-The top's worst setup path is ``u_tail_estimator.partial[9]`` to ``product[12]``, and its worst hold in scan shift at FF the shift link from ``spine_col01_tile1_select[4]`` into ``u_apb_regs.slicer_apb[11]``. The drop of the top was fed at its 352 bump points a net, and the tile's at the 208 VDD and 192 VSS points where the top's M7 straps cross its M6. The two levels add up to 1.34% on VDD at the workload's power, so about 1.7% at 1.25 times that power against 3%. The tile's mutant survivors are four clock-gate enables of power only and two configuration terms that the top always drives one way. The top's are one dispatch term and two clock-gate enables. The three branches that the benches leave unreached are in the tail estimator (lines 94, 211 and 213).
+The top's worst setup path is ``u_tail_estimator.partial[9]`` to ``product[12]``, and its worst hold in scan shift at FF the shift link from ``spine_col01_tile1_select[4]`` into ``u_apb_regs.slicer_apb[11]``. The drop of the top was fed at its 352 bump points a net, and the tile's at the 208 VDD and 192 VSS points where the top's M7 straps cross its M6. The two levels add up to 1.34% on VDD at the workload's power, so about 1.7% at 1.25 times that power against 3%. The tile's mutant survivors are four clock-gate enables of power only and two configuration terms that the top always drives one way. The top's are one dispatch term and two clock-gate enables. The three branches that the benches leave unreached are in the tail estimator (lines 94, 211 and 213). The engines run reaches them since commit 3cae5d3 (run top-19).
 
 Drop maps
 ---------
 
-``make handoff`` drew the maps of each net from sign-off's voltage files with ``scripts/ir_map.py``, each bin the worst drop of the pins in 1 um, from dark blue at 0 to red at the worst. The tile's maps are ``mlse_tile_VDD_drop.png`` and ``mlse_tile_VSS_drop.png``, and the top's ``mlse_top_VDD_drop.png`` and ``mlse_top_VSS_drop.png`` (2.9 and 6.4 mV at the red end for VDD). The top's drop analysis sees each tile through its supply pins, so its maps show the spine, the edge columns and the tiles' pins, and the tile's own maps show the inside of a tile. The script failed as it should on a missing folder, a wrong header, a truncated file, a short line and a non-numeric value.
+``make handoff`` drew the maps of each net from sign-off's voltage files with ``scripts/ir_map.py``, each bin the worst drop of the pins in 1 um, from dark blue at 0 to red at the worst. The tile's maps are ``mlse_tile_VDD_drop.png`` and ``mlse_tile_VSS_drop.png``, and the top's ``mlse_top_VDD_drop.png`` and ``mlse_top_VSS_drop.png`` (2.9 and 6.4 mV at the red end for VDD in this run; the maps now in this folder are those of runs tile-10 and top-19). The top's drop analysis sees each tile through its supply pins, so its maps show the spine, the edge columns and the tiles' pins, and the tile's own maps show the inside of a tile. The script failed as it should on a missing folder, a wrong header, a truncated file, a short line and a non-numeric value.
 
 Project checks
 --------------

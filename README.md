@@ -8,36 +8,36 @@ The picture is the routed top of run top-19, drawn by `make doc-image`.
 
 ## Status
 
-Both levels are **signed off**: one `make signoff` from an empty build folder on a clean clone of commit 48ab3c2 ended SIGNOFF PASS for the tile (run tile-10) and then for the top with the tile's GDS and views inside it (run top-19), with the outline goals, and the project's own checks and the hand-off passed in the same run. The RTL was frozen at commit 6de99c1, and two changes with their reasons followed (the specification, section RTL freeze), the second for simulation alone. The figures below come from that run, whose record is in `runs/` (Clock balance across the levels and the clean sign-off); the sign-off figures of both levels stand in `runs/signoff.csv`.
+Both levels are **signed off**. One `make signoff` from an empty build folder on a clean clone of commit 48ab3c2 ended SIGNOFF PASS for the tile (run tile-10) and then for the top with the tile's GDS and views inside it (run top-19), with both outline goals met. The project's own checks and the hand-off passed in the same run. The RTL was frozen at commit 6de99c1, and two changes with their reasons followed (the specification, section RTL freeze), the second for simulation alone. The figures below come from that run, whose record is in `runs/` (Clock balance across the levels and the clean sign-off); `runs/signoff.csv` keeps the sign-off figures recorded by runs tile-9 and top-17, and the record check of this run passed against them within its tolerances.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 28 ps uncertainty | 1.176 ns | tile +43.2 ps, top +113.9 ps; flat across both levels +31.1 ps | sign-off and flat timing, tile-10 and top-19 |
 | Hold at SS and FF, 8 ps uncertainty | met | tile +11.9 ps at SS, +0.6 ps at FF; top +4.7 ps at SS, +5.9 ps at FF; flat +14.5 ps at SS, +2.3 ps at FF | sign-off and flat timing, tile-10 and top-19 |
-| Decided symbols a cycle | at least 21 | 25.6 at full input rate | bench, workload run |
-| Transmit-bus latency | at most 7 cycles | 6 | bench, workload run |
+| Decided symbols a cycle | at least 21 | 25.6 at full input rate | bench workload run in sign-off, top-19 |
+| Transmit-bus latency | at most 7 cycles | 6 | bench workload run in sign-off, top-19 |
 | SLVT share of cells, each level | at most 28% | tile 9.1%, top 4.4% | tile-10, top-19 |
 | Tile utilisation, final | 52% | 52.0% routed | tile-10 |
 | Outline at RTL freeze | tile at most 11,000 um2, top at most 109,000 um2 | 10,973 um2 and 104,807 um2 | sign-off goals, tile-10 and top-19 |
 | Channels between tiles | at most 10 um | 2.8 um | top-19 |
-| Scan chains | at most 300 flip-flops | tile 40 of 165 to 166, top 20 of 274 to 275 | tile-10, top-19 |
+| Scan chains | at most 300 flip-flops | tile 40 chains of 165 to 166 flip-flops, top 20 chains of 274 to 275 | tile-10, top-19 |
 | Static IR drop in every tile at 1.25 times the workload's power | at most 3% a rail | worst 1.55% (`u_tile2`, VSS); each level at 1x: tile 0.42%, top 0.88% | sign-off and `scripts/ir_tiles.py`, tile-10 and top-19 |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers beyond stock, no open or short, at both levels | sign-off, tile-10 and top-19 |
 | Cells | about 265,000 (the sizing record) | 264,646 at synthesis (8 x 31,392 + 13,510), 4 engines a tile | sign-off, tile-10 and top-19 |
 | Testbench mutants, main and control draws | 26/30 and 14/20 | tile 28/30 and 18/20 (28/30 and 16/20 by the top's bench alone), top 29/30 and 17/20 | sign-off, tile-10 and top-19 |
 | Coverage, lines and branches | 90% | 100% and 100% at both levels | sign-off, tile-10 and top-19 |
 
-Die 541.384 x 193.590 um with a 20.232 um spine; tile 127.008 x 86.4 um, placed at a pitch of 129.792 um. Across both levels the tiles' registers are clocked within -8.5 to +4.6 ps of the top's own (flat timing, SS and FF), and the top's ECO stage adds no delay cell. The planned size of about 200,000 cells is replaced by the sizing record's figure (the specification, section Rates and sizes).
+The die is 541.384 x 193.590 um with a 20.232 um spine. The tile is 127.008 x 86.4 um and is placed at a pitch of 129.792 um. Across both levels the tiles' registers are clocked within -8.5 to +4.6 ps of the top's own (flat timing, SS and FF), and the top's ECO stage adds no delay cell. The planned size of about 200,000 cells is replaced by the sizing record's figure (the specification, section Rates and sizes).
 
 ## What is closed and what is open
 
 Closed: the specification and its review table (`doc/`), every finding covered by a run; the reference model and the self-checking testbenches (twelve runs of the block, including one lane split over three copies, an APB reset with `clk` stopped and the tail estimator's saturations, and a bench of the tile's own ports), with assertions of the clock-gating rule; the RTL at four engines a tile, frozen; the constraints of both levels and modes; both levels from synthesis through clock tree, routing, the top's ECO on its routed database, fill and GDS, signed off in one clean run; flat timing across both levels, the top's Liberty views against flat timing, scan shift through all 340 chains, the four-state reset check, the floorplan and SLVT checks; the hand-off views of both levels, the drop maps, the drop of every tile at 1.25 times the workload's power, the LEF-against-GDS check and the manifest (`make handoff`); the integration notes (`doc/integration.rst`).
 
 Open, and weaknesses:
-- The release run (`make release`, `signoff run --release` at both levels) of commit 48ab3c2 has not ended at the time of this README.
-- The tile's fast-corner hold is met by 0.6 ps on its own (`dsp_data[141]` into its input register), and by 35.1 ps in flat timing, where the top delivers its inputs at least 14.1 ps after the tile's mean clock. Its utilisation is 52.0%, so a larger own margin would cost area.
-- The twelve bench runs took 40.0 s together in the top's sign-off of the clean run, on a loaded machine (26.8 s idle), at the 40 s the sign-off's rules ask for.
-- The block is about 32% over the 200,000 cells first planned, at the smallest accepted engine count (`runs/sizing.rst`).
+- No release run (`make release`, `signoff run --release` at both levels) of commit 48ab3c2 has finished yet.
+- The tile's fast-corner hold is met by 0.6 ps on its own (`dsp_data[141]` into its input register), and by 35.1 ps in flat timing, where the top delivers its inputs at least 14.1 ps after the tile's mean clock. A larger hold margin in the tile would cost area, since its utilisation is already 52.0%.
+- The twelve bench runs took 40.05 s together in the top's sign-off of run top-19, just over the 40 s above which the sign-off command warns that its gate-level and mutant runs slow down. The check passed.
+- The block is about 32% over the 200,000 cells first planned, at the smallest accepted engine count (the run record Engines per tile).
 - Mutant survivors: six clock-gate enables of power only (four in the tile's draw, two in the top's), which the new assertions catch in the benches but which the sign-off's mutant runs, carrying no assertion, cannot; one dispatch term of a tile that never takes another block, and one spine valid bit read only with an engine select, neither reachable from the top's ports.
 - The per-tile drop at 1.25x takes the top's drop at each copy's supply terminal and a copy's current from its feed vias, both of which err high, because sign-off reports no power for each copy.
 - The DRC deck looks at a sample of windows (220 of the top's 1,100 and 36 of the tile's 117 a run; further draws passed in earlier runs).
