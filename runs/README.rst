@@ -50,3 +50,5 @@ Runs tile-8 and top-15 are the flows of tile-7 and top-14 run again from an empt
 Runs tile-9, top-16 and top-17 are on the RTL of commit 30ff8b6, whose APB register crossing changed after the freeze. The tile's RTL and layout are those of tile-8, and it was signed off again with its own bench added. The top was routed anew and then mended by the ECO stage on its routed database, so its figures are those after the ECO: top-16 repaired slew and the hold ends under 3 ps, and top-17 also gave the input ports' paths the hold that timing across both levels asks for.
 
 Run top-18 is the top's flow with the tree stage that balances the tiles' mean register arrival to the top's, on the views of tile-9. Runs tile-10 and top-19 are one ``make signoff`` from an empty build folder on a clean clone of commit 48ab3c2, on the RTL of commit 5f737f0, which differs from 30ff8b6 only by assertions for simulation. Their layouts are byte for byte those of tile-9 and top-18 (the same DEF sha256). The top's area is the flow's design area less the eight tiles' outlines.
+
+The release runs of commit 48ab3c2 (``make release``, the sign-off command with the release bars at both levels on the databases of tile-10 and top-19) are recorded in Release 1.0, beside the hand-off's manifest (``release_manifest.txt``).

@@ -6,6 +6,10 @@ Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state
 
 The picture is the routed top of run top-19, drawn by `make doc-image`.
 
+## Release 1.0
+
+Release 1.0 is commit 48ab3c2. On a clean clone of it, `make signoff` ended SIGNOFF PASS at both levels with every own check passing (runs tile-10 and top-19), and `make release` ended SIGNOFF PASS at both levels under the release bars, with nothing open. The record is in `runs/` (Release 1.0), with the hand-off's manifest. Later commits change documents and records only.
+
 ## Status
 
 Both levels are **signed off**. One `make signoff` from an empty build folder on a clean clone of commit 48ab3c2 ended SIGNOFF PASS for the tile (run tile-10) and then for the top with the tile's GDS and views inside it (run top-19), with both outline goals met. The project's own checks and the hand-off passed in the same run. The RTL was frozen at commit 6de99c1, and two changes with their reasons followed (the specification, section RTL freeze), the second for simulation alone. The figures below come from that run, whose record is in `runs/` (Clock balance across the levels and the clean sign-off); `runs/signoff.csv` keeps the sign-off figures recorded by runs tile-9 and top-17, and the record check of this run passed against them within its tolerances.
@@ -31,10 +35,9 @@ The die is 541.384 x 193.590 um with a 20.232 um spine. The tile is 127.008 x 86
 
 ## What is closed and what is open
 
-Closed: the specification and its review table (`doc/`), every finding covered by a run; the reference model and the self-checking testbenches (twelve runs of the block, including one lane split over three copies, an APB reset with `clk` stopped and the tail estimator's saturations, and a bench of the tile's own ports), with assertions of the clock-gating rule; the RTL at four engines a tile, frozen; the constraints of both levels and modes; both levels from synthesis through clock tree, routing, the top's ECO on its routed database, fill and GDS, signed off in one clean run; flat timing across both levels, the top's Liberty views against flat timing, scan shift through all 340 chains, the four-state reset check, the floorplan and SLVT checks; the hand-off views of both levels, the drop maps, the drop of every tile at 1.25 times the workload's power, the LEF-against-GDS check and the manifest (`make handoff`); the integration notes (`doc/integration.rst`).
+Closed: the specification and its review table (`doc/`), every finding covered by a run; the reference model and the self-checking testbenches (twelve runs of the block, including one lane split over three copies, an APB reset with `clk` stopped and the tail estimator's saturations, and a bench of the tile's own ports), with assertions of the clock-gating rule; the RTL at four engines a tile, frozen; the constraints of both levels and modes; both levels from synthesis through clock tree, routing, the top's ECO on its routed database, fill and GDS, signed off in one clean run; flat timing across both levels, the top's Liberty views against flat timing, scan shift through all 340 chains, the four-state reset check, the floorplan and SLVT checks; the hand-off views of both levels, the drop maps, the drop of every tile at 1.25 times the workload's power, the LEF-against-GDS check and the manifest (`make handoff`); the integration notes (`doc/integration.rst`); release 1.0, with the release bars passed at both levels.
 
 Open, and weaknesses:
-- No release run (`make release`, `signoff run --release` at both levels) of commit 48ab3c2 has finished yet.
 - The tile's fast-corner hold is met by 0.6 ps on its own (`dsp_data[141]` into its input register), and by 35.1 ps in flat timing, where the top delivers its inputs at least 14.1 ps after the tile's mean clock. A larger hold margin in the tile would cost area, since its utilisation is already 52.0%.
 - The twelve bench runs took 40.05 s together in the top's sign-off of run top-19, just over the 40 s above which the sign-off command warns that its gate-level and mutant runs slow down. The check passed.
 - The block is about 32% over the 200,000 cells first planned, at the smallest accepted engine count (the run record Engines per tile).
