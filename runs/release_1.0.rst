@@ -43,24 +43,24 @@ The project's own checks in the same ``make signoff`` all passed: the four-state
 Figures against the targets
 ---------------------------
 
-=================================================  ====================  ====================================================
-Target                                             Specification         Release 1.0 (runs tile-10 and top-19)
-=================================================  ====================  ====================================================
-setup at SS, 5% OCV, 28 ps uncertainty             met at 1.176 ns       tile +43.2 ps, top +113.9 ps, flat +31.1 ps
-hold at SS and FF, 8 ps uncertainty                met                   tile +11.9 / +0.6 ps, top +4.7 / +5.9 ps,
-                                                                         flat +14.5 / +2.3 ps
-input delay: samples, transmit bus, APB            470, 650, 4,000 ps    met in both modes at SS, TT and FF
-output delay: decisions, transmit bus, APB         530, 590, 4,000 ps    met in both modes at SS, TT and FF
-SLVT share of cells                                at most 28%           tile 9.1%, top 4.4%
-tile utilisation                                   52%                   52.0%
-channels between tiles                             at most 10 um         2.784 um
-static drop in every tile, 1.25x workload power    at most 3% a rail     worst 1.55% (``u_tile2``, VSS)
-transmit-bus latency                               at most 7 cycles      6
-scan chains                                        at most 300           tile 165 to 166, top 274 to 275 flip-flops
-decided symbols a cycle                            at least 21           25.6
-outline at RTL freeze                              11,000 / 109,000 um2  10,973 / 104,807 um2
-DRC and LVS                                        no class beyond stock 0 markers beyond stock, no open or short
-=================================================  ====================  ====================================================
+=================================================  ======================  ====================================================
+Target                                             Specification           Release 1.0 (runs tile-10 and top-19)
+=================================================  ======================  ====================================================
+setup at SS, 5% OCV, 28 ps uncertainty             met at 1.176 ns         tile +43.2 ps, top +113.9 ps, flat +31.1 ps
+hold at SS and FF, 8 ps uncertainty                met                     tile +11.9 / +0.6 ps, top +4.7 / +5.9 ps,
+                                                                           flat +14.5 / +2.3 ps
+input delay: samples, transmit bus, APB            470, 650, 4,000 ps      met in both modes at SS, TT and FF
+output delay: decisions, transmit bus, APB         530, 590, 4,000 ps      met in both modes at SS, TT and FF
+SLVT share of cells                                at most 28%             tile 9.1%, top 4.4%
+tile utilisation                                   52%                     52.0%
+channels between tiles                             at most 10 um           2.784 um
+static drop in every tile, 1.25x workload power    at most 3% a rail       worst 1.55% (``u_tile2``, VSS)
+transmit-bus latency                               at most 7 cycles        6
+scan chains                                        at most 300             tile 165 to 166, top 274 to 275 flip-flops
+decided symbols a cycle                            at least 21             25.6
+outline at RTL freeze                              11,000 / 109,000 um2    10,973 / 104,807 um2
+DRC and LVS                                        no class beyond stock   0 markers beyond stock, no open or short
+=================================================  ======================  ====================================================
 
 Not checked, and known limitations
 ----------------------------------
