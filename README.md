@@ -46,6 +46,7 @@ Open, and weaknesses:
 - The DRC deck looks at a sample of windows (220 of the top's 1,100 and 36 of the tile's 117 a run; further draws passed in earlier runs).
 - The view check gives the view the flat reference register's clock arrival, so it does not judge the views' clock-tree-path tables; the top's views have not served a level above.
 - `rtl/mlse_top.sv` instantiates its eight tiles one by one, with their own spine connections, rather than in a loop.
+- A reading of the scripts after the release found comments that break the team's style (second sentences in capitals, opening docstrings of the Python checks) and one stale figure in a hook's comment (`tools/pnr_hooks.tcl`, the delay cells that padding cost). They stay as released, since any change to a layout script reruns its stages. The top's views stage counts the eight tile pins among the 5,357 registers whose mean latency it writes beside each view (5,349 registers of its own).
 
 ## Building and testing
 
