@@ -96,7 +96,7 @@ The APB port follows AMBA APB with ``apb_ready`` and ``apb_slverr``. Reads compl
 Offset    Register       Access  Fields (reset value)
 ========  =============  ======  ===========================================================================
 0x000     ID             RO      7:0 ENGINES (4), 15:8 tiles (8), 31:16 0x4D4C
-0x004     CTRL           RW      1:0 FORCE_MODE (2), 2 FORCE_EN (0), 11:8 WINDOW_LOG2 (8)
+0x004     CTRL           RW      1:0 FORCE_MODE (2), 2 FORCE_EN (0), 3 FREEZE (0), 11:8 WINDOW_LOG2 (8)
 0x008     MODE_TH        RW      7:0 TH_RED (8), 15:8 TH_FULL (16), 23:16 HYST (2)
 0x00C     TAIL_TH        RW      15:0 TH_TAIL (64)
 0x010     SLICER         RW      7:0 H0 (32), 15:8 H0_MIN (8)
@@ -108,11 +108,30 @@ Offset    Register       Access  Fields (reset value)
 
 Unlisted bits read 0 and ignore writes. WINDOW_LOG2 values below 7 act as 7 and values above 12 as 12, but the register reads back as written. A WINDOW_LOG2 lowered below the count of the window in progress ends that window with the next result. Mode code 3 acts as full, and STATUS.MODE then reads 2. MODE_TH, TAIL_TH and SLICER values are in the units of the estimator: quarter LSB for taps, with H0 and H0_MIN signed and TH_RED, TH_FULL and HYST unsigned, and LSB squared for energies. STATUS.MODE and STATUS.BANK give the mode and bank of the most recent flip, and after a core reset the reset mode and bank 0.
 
+Frozen tables
+-------------
+
+CTRL.FREEZE holds the tables and the mode, for link bring-up and tests of the optical path, while the estimates can still be read. It exists from release 1.1 on. A window end at which the ``clk`` side holds FREEZE = 1 updates TAPS, TAIL_ENERGY and WINDOWS as usual, but the estimator writes no table entry (``cfg_valid`` stays low) and makes no flip. The active bank, the mode, STATUS.MODE, STATUS.BANK and the hysteresis, which starts from the current mode, therefore stay as they are. The first window end at which the ``clk`` side holds FREEZE = 0 again acts normally, on its own window's estimates. FREEZE is sampled with the other configuration fields at the window end, so the table writes and the flip of one window end follow the FREEZE of that window end alone.
+
+==========================================  ===========================================================================
+Case                                        Outcome
+==========================================  ===========================================================================
+FREEZE with FORCE_EN set                    FREEZE wins: no write and no flip, so a forced mode takes effect only at the
+                                            first window end after FREEZE is cleared
+FREEZE with a fallback (h0 below H0_MIN)    STATUS.FALLBACK is set as usual, but the slicer table is not written and
+                                            the mode and bank stay
+FREEZE set while the previous window end    that window end's writes and flip complete, since it sampled FREEZE = 0
+is still writing the inactive bank
+FREEZE cleared while a frozen window end    that window end still writes nothing and does not flip, and the next window
+is in progress                              end acts normally
+==========================================  ===========================================================================
+
 Where requests meet
 -------------------
 
 * A write of 1 to STATUS.FALLBACK and a new fallback in the same ``clk`` cycle leave the bit set.
 * A write to CTRL, MODE_TH, TAIL_TH or SLICER takes effect at the first window end at which the ``clk`` side holds the new value. A write that lands in the same ``clk`` cycle as a window end takes effect there. No window end sees a mix of old and new fields of one register.
+* A write of CTRL.FREEZE follows the same rule: when it lands in the same ``clk`` cycle as a window end, that window end is already frozen (a write of 1) or already acts normally (a write of 0). A write that lands one cycle later takes effect at the next window end.
 * The estimator never writes the bank that a running or waiting block uses, so a table write never meets a block in use.
 * Two APB accesses never overlap. A read of a configuration register during a pending write of the same register returns the new value once the write has completed.
 
@@ -120,10 +139,10 @@ Resets
 ------
 
 Core reset (``rst_n`` alone)
-  The framer, dispatcher, engines, reassembly and estimator are cleared. Blocks in flight are lost and their decisions are not output, including a block whose result is due in the cycle in which the reset reaches its tile. Beat numbering restarts at 0 with the first beat taken after the reset, which is the first beat at the ``(R_CORE + 1)``-th rising edge after ``rst_n`` rises or later. STATUS.FALLBACK, TAPS, TAIL_ENERGY and WINDOWS return to 0, the tables to the slicer table and the mode as stated above. The configuration registers keep their values on both sides, and APB accesses complete normally during and after a core reset. The transmit bus is not affected.
+  The framer, dispatcher, engines, reassembly and estimator are cleared. Blocks in flight are lost and their decisions are not output, including a block whose result is due in the cycle in which the reset reaches its tile. Beat numbering restarts at 0 with the first beat taken after the reset, which is the first beat at the ``(R_CORE + 1)``-th rising edge after ``rst_n`` rises or later. STATUS.FALLBACK, TAPS, TAIL_ENERGY and WINDOWS return to 0, the tables to the slicer table and the mode as stated above. The configuration registers keep their values on both sides, and APB accesses complete normally during and after a core reset. CTRL.FREEZE is configuration and stays set through a core reset, so after it the detector runs on the slicer table in the reset mode, and window ends write no table until FREEZE is cleared. The transmit bus is not affected.
 
 APB reset (``presetn`` alone)
-  All configuration registers return to their reset values on both sides together, and a transfer in flight is cancelled. The next window end uses the reset values. The core keeps running and no block is lost. ``apb_ready`` is low while the ``clk`` half of the register crossing is still in reset, so the first access after ``presetn`` rises waits until both halves are out of reset. The ``clk`` half takes that reset only while ``clk`` runs. If ``clk`` is stopped through an APB reset, every access after it waits until ``clk`` runs again and the ``clk`` half has been through its reset.
+  All configuration registers return to their reset values on both sides together, and a transfer in flight is cancelled. The next window end uses the reset values. CTRL.FREEZE returns to 0, so the next window end writes the tables and flips, while a window end that was taken before the reset ends its sequence with the FREEZE that it sampled. The core keeps running and no block is lost. ``apb_ready`` is low while the ``clk`` half of the register crossing is still in reset, so the first access after ``presetn`` rises waits until both halves are out of reset. The ``clk`` half takes that reset only while ``clk`` runs. If ``clk`` is stopped through an APB reset, every access after it waits until ``clk`` runs again and the ``clk`` half has been through its reset.
 
 Both resets are asserted asynchronously and act on the logic behind them through synchronisers followed by two more flip-flops, so that both edges of every internal reset are synchronous to its clock. Every functional clock gate is open while its reset is asserted.
 
