@@ -184,10 +184,14 @@ clean:
 # hand-off of both levels: GDS, abstract, a timing view a corner, netlist, parasitics, constraints by mode and drop maps
 HANDOFF := $(BUILD)/handoff
 
+# the hand-off's copies of the GDS carry the commit's time as their stream date, so a rebuild of the same commit
+# hands off the same bytes. The GDS in the results folders keep their own dates. Without git the date is 2000-01-01
+HANDOFF_EPOCH ?= $(or $(shell git log -1 --format=%ct 2>/dev/null),946684800)
+
 # $(1) design, $(2) results folder, $(3) environment of the level, $(4) sign-off folder
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(1)
-	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	python3 scripts/gds_date.py $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds --epoch $(HANDOFF_EPOCH)
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	cp $(2)/12_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/12_final.spef $(HANDOFF)/$(1)/$(1).spef
@@ -212,7 +216,8 @@ handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	python3 scripts/ir_tiles.py --tile-sources signoff/mlse_tile.power.toml --tile-lef $(HANDOFF)/mlse_tile/mlse_tile.lef \
 	  --top-def $(BUILD)/signoff_top/layout/final.def --tile-signoff $(BUILD)/signoff_tile --top-signoff $(BUILD)/signoff_top \
 	  --csv $(HANDOFF)/ir_tiles.csv
-	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile/report.json $(BUILD)/signoff_top/report.json
+	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile/report.json $(BUILD)/signoff_top/report.json \
+	  --def mlse_tile=$(TILE)/12_final.def --def mlse_top=$(TOP_BUILD)/12_final.def --stream-date $(HANDOFF_EPOCH)
 
 # every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the hand-off.
 # the top's sign-off reads the tile's, so the levels run one after the other

@@ -40,6 +40,8 @@ drop maps          ``VDD_drop.png``, ``VSS_drop.png``     static drop of each ne
 
 The tile's folder holds the same set for ``mlse_tile``. The netlist of the tiles is in that folder, not in the top's.
 
+``build/handoff/MANIFEST.txt`` gives the size and SHA-256 of every file, the commit, the sign-off verdicts and the SHA-256 of the routed DEF that each level's GDS was streamed from. The hand-off's GDS carry the commit time as the date of the library and of every structure, and the drop maps carry no time, so a rebuild of the same commit hands off the same bytes. The GDS in the results folders keep the dates at which they were streamed.
+
 =============  ==========  ========  ===========
 Liberty view   Kit corner  Supply    Temperature
 =============  ==========  ========  ===========

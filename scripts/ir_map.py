@@ -133,7 +133,9 @@ def annotate(raw, output, texts):
     arguments = ["convert", str(raw), "-font", FONT, "-fill", "black"]
     for size, x, y, text in texts:
         arguments += ["-pointsize", str(size), "-annotate", f"+{x}+{y}", text]
-    arguments.append(str(output))
+
+    # without the time chunk and the date texts that ImageMagick adds, so a rerun writes the same bytes
+    arguments += ["-define", "png:exclude-chunks=date,time", str(output)]
     result = subprocess.run(arguments, capture_output=True, text=True)
     if result.returncode != 0 or not output.is_file():
         raise MapError(f"convert failed on {output}: {result.stderr.strip()}")

@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Writes MANIFEST.txt of a hand-off folder: each file's size and sha256, the commit and the sign-off verdicts."""
+"""Writes MANIFEST.txt of a hand-off folder: each file's size and sha256, the commit, the sign-off verdicts, the
+routed DEF each level's GDS was streamed from and the fixed stream date of the GDS."""
 import argparse
 import hashlib
 import json
+import struct
 import subprocess
 import sys
 from pathlib import Path
+
+from gds_date import BGNLIB, DATE_LENGTH, HEADER, date_fields, date_text
 
 NAME = "MANIFEST.txt"
 
@@ -39,10 +43,34 @@ def digest(path):
     return hasher.hexdigest()
 
 
+def stream_date(path):
+    with open(path, "rb") as source:
+        start = source.read(6 + DATE_LENGTH)
+    if len(start) < 6 + DATE_LENGTH or start[2] != HEADER or start[8] != BGNLIB:
+        raise ManifestError(f"{path}: does not begin with HEADER and BGNLIB")
+    return struct.unpack_from(">6h", start, 10)
+
+
+def level_sources(pairs):
+    sources = {}
+    for pair in pairs:
+        name, _, path = pair.partition("=")
+        if not name or not path:
+            raise ManifestError(f"--def {pair}: expected LEVEL=PATH")
+        if name in sources:
+            raise ManifestError(f"--def {pair}: {name} given twice")
+        sources[name] = Path(path)
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path)
     parser.add_argument("reports", type=Path, nargs="+", help="sign-off report.json of each run the files come from")
+    parser.add_argument("--def", dest="defs", metavar="LEVEL=PATH", action="append", required=True,
+                        help="the routed DEF that the level's GDS was streamed from, once a level")
+    parser.add_argument("--stream-date", type=int, required=True,
+                        help="the date that scripts/gds_date.py wrote into every GDS, in seconds since 1970 UTC")
     options = parser.parse_args()
 
     try:
@@ -62,12 +90,33 @@ def main():
         files = sorted(path for path in options.folder.rglob("*") if path.is_file() and path.name != NAME)
         if not files:
             raise ManifestError(f"{options.folder}: no files")
+
+        # every level that hands off a GDS names the DEF it was streamed from, and no other level is named
+        streams = [path for path in files if path.suffix == ".gds"]
+        levels = {path.parent.relative_to(options.folder).as_posix() for path in streams}
+        sources = level_sources(options.defs)
+        if set(sources) != levels:
+            raise ManifestError(f"--def names {', '.join(sorted(sources))},"
+                                f" the GDS are in {', '.join(sorted(levels)) or 'no level folder'}")
+        for name, path in sorted(sources.items()):
+            lines.append(f"routed def {name}: {digest(path)} ({path})")
+
+        # only the library's date is read back here, scripts/gds_date.py wrote the same into every structure
+        fixed = date_fields(options.stream_date)
+        for path in streams:
+            found = stream_date(path)
+            if found != fixed:
+                raise ManifestError(f"{path}: stream date {date_text(found)}, not the fixed {date_text(fixed)}")
+        commit_time = git("log", "-1", "--format=%ct").strip()
+        origin = "the commit's time" if commit_time == str(options.stream_date) else "not the commit's time"
+        named = ", ".join(path.relative_to(options.folder).as_posix() for path in streams)
+        lines.append(f"stream date {date_text(fixed)}, {origin}, in the BGNLIB and every BGNSTR of {named}")
         lines.append("")
         lines.append(f"{'bytes':>12}  {'sha256':<64}  file")
         for path in files:
             lines.append(f"{path.stat().st_size:>12}  {digest(path)}  {path.relative_to(options.folder)}")
         (options.folder / NAME).write_text("\n".join(lines) + "\n")
-    except (OSError, ManifestError) as error:
+    except (OSError, OverflowError, ValueError, ManifestError) as error:
         print(f"manifest: {error}", file=sys.stderr)
         return 1
     print(f"{options.folder / NAME}: {len(files)} files, commit {commit[:12]}, tree {state}")
