@@ -146,6 +146,7 @@ tile-equiv-routed: $(TILE)/12_final.odb
 # top: its own layout rules, and the constraints check on its synthesized netlist
 -include flow/mlse_top/rules.mk
 TOP_BUILD ?= $(BUILD)/mlse_top
+-include flow/mlse_top_freeze/rules.mk
 
 .PHONY: top-early
 top-early: $(TOP_BUILD)/1_synth.v
@@ -156,8 +157,9 @@ all: tile-gds tile-views
 synth: tile-synth top-synth
 early: tile-early top-early
 
-# landing checks: the specification's lock, the design files and the bench at both levels, the tile's flow
-# through placement, its equivalence with the rtl, and the early sign-off of the placed tile and the top's netlist
+# landing checks: the specification's lock, the design files and the bench at both levels and on the patched top of
+# release 1.1, the tile's flow through placement, its equivalence with the rtl, and the early sign-off of the placed
+# tile and the top's netlist
 .PHONY: ci
 # coverage and mutants are judged at both levels, mutants drawn over each level's own modules. The top's constraints are
 # checked on its netlist with the tile as a bare black box, since the tile's views come from its routed layout
@@ -167,6 +169,8 @@ ci: tools-check
 	tests/xcheck.sh
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_top
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_tile
+	$(MAKE) freeze-source
+	$(SIGNOFF) run signoff/mlse_top_freeze.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_top_freeze
 	$(MAKE) tile-place tile-equiv tile-early
 	$(MAKE) top-early TILE_LIB= TILE_LEF=
 	python3 scripts/check_floorplan.py tile $(TILE)/8_placed.def --netlist $(TILE)/8_placed.v \
@@ -219,8 +223,9 @@ handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile/report.json $(BUILD)/signoff_top/report.json \
 	  --def mlse_tile=$(TILE)/12_final.def --def mlse_top=$(TOP_BUILD)/12_final.def --stream-date $(HANDOFF_EPOCH)
 
-# every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the hand-off.
-# the top's sign-off reads the tile's, so the levels run one after the other
+# every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the hand-off,
+# first of release 1.0 and then of the ECO of release 1.1 on its top. The top's sign-off reads the tile's, so the levels
+# run one after the other
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-gds tile-views
@@ -230,9 +235,18 @@ signoff:
 	tests/xcheck.sh
 	$(MAKE) tile-checks top-checks scan-shift-tile scan-shift-top flat-timing view-check
 	$(MAKE) handoff
+	$(MAKE) freeze-gds freeze-views
+	$(MAKE) freeze-signoff
+	$(MAKE) freeze-checks
+	$(MAKE) freeze-handoff
 
-# the release bars at both levels, on the layouts that make signoff built and signed off. Nothing may be open
-.PHONY: release
-release: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
+# the release bars on the tile and the ECO'd top of release 1.1, or on both levels of release 1.0, on the layouts that
+# make signoff built and signed off. Nothing may be open
+.PHONY: release release-1.0
+release: $(TILE)/final.gds $(TILE_VIEWS) $(FREEZE)/final.gds $(FREEZE_VIEWS) $(FREEZE_SOURCE)/patched
+	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile
+	$(SIGNOFF) run signoff/mlse_top_freeze.toml --release --out $(BUILD)/release_top_freeze
+
+release-1.0: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile
 	$(SIGNOFF) run signoff/mlse_top.toml --release --out $(BUILD)/release_top

@@ -4,5 +4,6 @@ set -eu
 cd "$(dirname "$0")/.."
 
 work=${1:-build/xcheck}
-files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/mlse_top.json"))["files"]))')
+design=${2:-designs/mlse_top.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 exec tools/xcheck.sh "$work" $files tests/xcheck_tb.sv
