@@ -38,8 +38,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mode_full",
-      "+test=mode_reduced",
-      "+test=mode_dfe",
+      "+test=mode_reduced,mode_dfe",
       "+test=adapt",
       "+test=config_writes",
       "+test=core_reset",
@@ -47,7 +46,8 @@
       "+test=muted",
       "+test=gaps",
       "+test=lane_split",
-      "+test=engines"
+      "+test=engines",
+      "+test=freeze_hold,freeze_fallback,freeze_core_reset,freeze_apb_reset,freeze_meet,freeze_busy"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,14 +4,14 @@ FREEZE := $(BUILD)/mlse_top_freeze
 FREEZE_SOURCE := $(FREEZE)/source
 FREEZE_PATCH := eco/freeze.patch
 FREEZE_JSON := designs/mlse_top_freeze.json
-FREEZE_COPIED := $(sort $(wildcard rtl/*.sv model/*.py tb/*.sv)) doc/interface.rst
+FREEZE_COPIED := $(sort $(wildcard rtl/*.sv model/*.py model/*.rst tb/*.sv)) doc/interface.rst
 
 $(eval $(call content_stamp,$(FREEZE)/source.sum,$(FREEZE_PATCH) $(FREEZE_COPIED),patch -p1))
 $(FREEZE_SOURCE)/patched: $(FREEZE)/source.sum
 	rm -rf $(FREEZE_SOURCE)
 	mkdir -p $(FREEZE_SOURCE)
 	tar cf - $(FREEZE_COPIED) | tar xf - -C $(FREEZE_SOURCE)
-	patch -p1 --forward --no-backup-if-mismatch -d $(FREEZE_SOURCE) < $(FREEZE_PATCH) > $(FREEZE)/patch.log
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(FREEZE_SOURCE) < $(FREEZE_PATCH) > $(FREEZE)/patch.log
 	python3 $(FREEZE_SOURCE)/model/generate.py --out $(FREEZE_SOURCE)/tests/cases > $(FREEZE)/generate.log 2>&1 \
 	  || { tail -20 $(FREEZE)/generate.log; exit 1; }
 	touch $@
@@ -103,3 +103,13 @@ freeze-handoff: $(TILE)/final.gds $(TILE_VIEWS) $(FREEZE)/final.gds $(FREEZE_VIE
 	  --top-signoff $(BUILD)/signoff_top_freeze --csv $(HANDOFF)/ir_tiles.csv
 	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile/report.json $(BUILD)/signoff_top_freeze/report.json \
 	  --def mlse_tile=$(TILE)/12_final.def --def mlse_top=$(FREEZE)/12_final.def --stream-date $(HANDOFF_EPOCH)
+
+# the spine around the patch at 0.1 um a pixel, with the added cells marked
+FREEZE_IMAGE_AREA := 135 80 320 115
+.PHONY: freeze-image
+freeze-image: $(FREEZE)/12_final.odb
+	IMAGE_DEF=$(FREEZE)/12_final.def IMAGE_FILE=$(FREEZE)/eco_area.png IMAGE_RESOLUTION=0.1 IMAGE_AREA="$(FREEZE_IMAGE_AREA)" \
+	  LEF_FILES="$(LEF_FILES) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  flow/mlse_top_freeze/image.tcl > $(FREEZE)/image.log 2>&1
+	python3 scripts/mark_cells.py $(FREEZE)/reports/11_eco_changes.txt $(FREEZE)/eco_area.png $(FREEZE)/eco_area_marked.png \
+	  --area $(FREEZE_IMAGE_AREA) --resolution 0.1
