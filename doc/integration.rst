@@ -233,6 +233,8 @@ access outside the map                            completes at once with ``apb_s
 
 Configuration and status cross between ``pclk`` and ``clk`` through request and acknowledge handshakes with two-stage synchronisers, so no path between the clocks is timed as synchronous. Each crossing is bounded by a maximum delay of one ``clk`` period. A write never completes while ``clk`` is stopped, and ``apb_ready`` stays low until it can.
 
+From release 1.1 on, CTRL bit 3 (FREEZE) holds the tables and the mode while TAPS, TAIL_ENERGY and WINDOWS keep updating, for link bring-up and tests of the optical path. Firmware sets it like any CTRL field, and it takes effect at the next window end. It survives a core reset, so a copy brought out of core reset with FREEZE set runs on the slicer table in the reset mode until FREEZE is cleared, and an APB reset clears it. The interface specification, section Frozen tables, gives the outcome where a FREEZE write meets a window end, a fallback, a forced mode or a table write in progress.
+
 Known limitations
 -----------------
 

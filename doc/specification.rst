@@ -92,4 +92,16 @@ Commit   Change                                           Reason
          simulation only, with no change to the netlist   run checked the gating
 =======  ===============================================  ===============================================================
 
+Release 1.1 adds one change, which the RTL in ``rtl/`` does not carry. It is the patch ``eco/freeze.patch`` to the RTL, the model and the bench, applied to a copy under the build folder, and it reaches the layout as an ECO on the routed top of release 1.0 (the run record CTRL.FREEZE as an ECO).
+
+=============  ============================================  ================================================================
+Release        Change                                        Reason
+=============  ============================================  ================================================================
+1.1 (ECO)      CTRL.FREEZE holds the tables and the mode     request from chip integration: firmware must hold the tables
+               while the estimates are still updated         during link bring-up and optical-path tests and still read the
+                                                             estimates
+=============  ============================================  ================================================================
+
+FREEZE is a register of its own on each side of the crossing (``freeze_apb``, ``freeze_clk``) rather than a wider CTRL register, so every released register keeps its name and the ECO patches only the logic that changes. The estimator samples it with the other configuration fields into ``freeze_snapshot`` at the window end, and the snapshot gates the start of the table writes and the flip. Three flip-flops are added, all in the top.
+
 On the RTL of commit 5f737f0 the benches cover 100% of the lines and of the branches at both levels (runs tile-10 and top-19).
