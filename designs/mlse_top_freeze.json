@@ -36,18 +36,18 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=mode_full",
-      "+test=mode_reduced,mode_dfe",
-      "+test=adapt",
-      "+test=config_writes",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=muted",
-      "+test=gaps",
-      "+test=lane_split",
-      "+test=engines",
-      "+test=freeze_hold,freeze_fallback,freeze_core_reset,freeze_apb_reset,freeze_meet,freeze_busy"
+      "+test=workload +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=mode_full +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=mode_reduced,mode_dfe +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=adapt +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=config_writes +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=core_reset +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=apb_reset +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=muted +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=gaps +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=lane_split +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=engines +cases=build/mlse_top_freeze/source/tests/cases",
+      "+test=freeze_hold,freeze_fallback,freeze_core_reset,freeze_apb_reset,freeze_meet,freeze_busy +cases=build/mlse_top_freeze/source/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
