@@ -83,6 +83,25 @@ freeze-checks: $(FREEZE)/12_final.odb $(FREEZE_VIEWS) $(FREEZE_SOURCE)/patched
 	  --lef $(LEF_FILES) $(TILE_LEF) --signal-layers $(TOP_SIGNAL_LAYERS) --config flow/mlse_top/config.tcl
 	python3 scripts/slvt_share.py $(FREEZE)/12_final.v
 	$(MAKE) scan-shift-top flat-timing view-check TOP_BUILD=$(FREEZE) CHECKS=$(BUILD)/checks_freeze
+	$(MAKE) freeze-arrivals
+
+# clock arrival at every register of the released top against the ECO'd top, at SS and FF, one corner a session.
+# The patch adds sinks to three leaves and routes wires beside the tree, so arrivals may move by a few ps
+FREEZE_ARRIVAL_TOLERANCE := 5
+.PHONY: freeze-arrivals
+freeze-arrivals: $(FREEZE)/12_final.odb $(TOP_BUILD)/12_final.odb
+	@mkdir -p $(BUILD)/checks_freeze
+	for corner in SS FF; do \
+	  libraries="$(call corner_libs,SS) $(TILE_LIB)"; \
+	  [ $$corner = FF ] && libraries="$(call corner_libs,FF) $(TILE_FAST_LIB)"; \
+	  for level in $(TOP_BUILD) $(FREEZE); do \
+	    $(FREEZE_ENV) LIB_FILES="$$libraries" ARRIVAL_DB=$$level/12_final.odb ARRIVAL_SPEF=$$level/12_final.spef \
+	      ARRIVAL_FILE=$(BUILD)/checks_freeze/arrivals_$$(basename $$level)_$$corner.tsv \
+	      $(PNR_RUN) -log $(BUILD)/checks_freeze/arrivals_$$(basename $$level)_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
+	  done; \
+	  python3 scripts/compare_arrivals.py $(BUILD)/checks_freeze/arrivals_mlse_top_$$corner.tsv \
+	    $(BUILD)/checks_freeze/arrivals_mlse_top_freeze_$$corner.tsv --tolerance $(FREEZE_ARRIVAL_TOLERANCE) || exit 1; \
+	done
 
 # hand-off of release 1.1: the released tile's views beside those of the ECO'd top. The top's abstract must equal the
 # released one, and its timing views must lie within the view check's tolerances of the released ones
