@@ -28,3 +28,18 @@ mlse_top,setup_slack_ns,0.095602
 mlse_top,synth_cells,13510
 mlse_top,timed_endpoints,37827
 mlse_top,wire_length_um,441260
+mlse_top_freeze,bench_decided_symbols_per_cycle,25.6
+mlse_top_freeze,bench_txb_latency_cycles,6
+mlse_top_freeze,cell_area_um2,3357.74
+mlse_top_freeze,core_area_um2,104403
+mlse_top_freeze,die_area_um2,104807
+mlse_top_freeze,excepted_endpoints,1052
+mlse_top_freeze,exceptions,10
+mlse_top_freeze,hold_slack_ns,0.004937
+mlse_top_freeze,max_delays_ns,1.176
+mlse_top_freeze,period_ns,1.176
+mlse_top_freeze,power_mw,157.996
+mlse_top_freeze,setup_slack_ns,0.113901
+mlse_top_freeze,synth_cells,13527
+mlse_top_freeze,timed_endpoints,37842
+mlse_top_freeze,wire_length_um,442443
