@@ -135,22 +135,22 @@ CTRL.FREEZE is added to the top as an ECO (the specification, section RTL freeze
      - high
      - A frozen window end writes no entry and makes no flip, so bank, mode and hysteresis stay together.
      - bench runs of FREEZE set across several window ends, decisions and STATUS.BANK and MODE against the model
-     - see the run record CTRL.FREEZE as an ECO
+     - run: bench run freeze_hold passes on the patched top (sign-off of top-20), and fails on the RTL of release 1.0 and on one that updates the mode at a frozen window end
    * - F-2
      - A FREEZE read live at the flip step, when set while the previous window end was still writing the inactive bank, left a half-written bank, and a later unfrozen flip then switched to it.
      - high
      - The estimator samples FREEZE with the other configuration fields at the window end, and the whole sequence of that window end follows the sample.
      - bench runs of FREEZE set and cleared during a table write, and a FREEZE write that lands in the cycle of a window end
-     - see the run record CTRL.FREEZE as an ECO
+     - run: bench runs freeze_meet and freeze_busy pass (top-20), and fail when the flip or the table writes follow FREEZE live
    * - F-3
      - Widening the CTRL registers to put FREEZE at bit 3 renamed the released registers above it (``ctrl_apb[3]`` held WINDOW_LOG2 bit 0), so the ECO matched five registers wrongly and every cone that reads the window size appeared changed.
      - medium
      - FREEZE is a register of its own on each side of the crossing, and CTRL bit 3 reads it.
      - the ECO's cone comparison, which finds 12 changed ends and no other; sign-off's equivalence of the ECO'd netlist with the patched synthesis and the patched RTL
-     - see the run record CTRL.FREEZE as an ECO
+     - run: the ECO stage of top-20 finds 12 changed ends, and equiv and rtl pass
    * - F-4
      - The patched synthesis restructured 604 register cones that the change does not touch, so copying every cone whose gates differ would have put about 1,400 cells into the routed top.
      - medium
      - Only cones whose function differs on 10,000 random patterns of the register outputs and ports are copied, with nets that the released netlist already has reused. Sign-off's equivalence proves the result against the patched synthesis.
      - the equiv and rtl checks of the ECO'd top's sign-off
-     - see the run record CTRL.FREEZE as an ECO
+     - run: equiv and rtl pass on top-20

@@ -3,22 +3,22 @@ Chip integration
 
 ``mlse_top`` is placed on the chip as a hard block, 24 times, three copies to each 106.25 Gb/s lane. Each copy decides every third 64-symbol block of its lane on 32 sequence engines in eight hardened tiles, at 850 MHz on ``clk``, and passes a 512-bit transmit bus of another block through with a fixed latency of six cycles. Its registers are reached over APB on ``pclk``. The block is one rectangle of 541.384 x 193.590 um with its signal pins on the four edges and its supply on M9 straps under a bump array of its own. The ports and registers are defined in the interface specification, and the layout in the floorplan chapter.
 
-Both levels are signed off by one ``make signoff`` on commit 48ab3c2, the tile by run tile-10 and the top, with the tile's GDS and views inside it, by run top-19. The slacks below are those of setup at the slow corner and hold at the slow and fast corners, with 5% derates on cells and nets, 28 ps of setup uncertainty and 8 ps of hold uncertainty.
+Release 1.1 hands off the top of run top-20, which is the routed top of release 1.0 (run top-19) with CTRL.FREEZE added by an ECO, and the tile of release 1.0 (run tile-10). The top's abstract is that of release 1.0, byte for byte, and its timing views agree with those of release 1.0 within 4 ps for the worst arc of every port group. The figures of this chapter are those of top-19 and tile-10 where they are not given for top-20, and the ECO moved none of them by more than that. Both levels and the ECO'd top are signed off by one ``make signoff`` (the run record Release 1.1). The slacks below are those of setup at the slow corner and hold at the slow and fast corners, with 5% derates on cells and nets, 28 ps of setup uncertainty and 8 ps of hold uncertainty.
 
 ==============================================  ==================================================  =================
 Timing at sign-off                              Slack                                               Run
 ==============================================  ==================================================  =================
-setup, SS                                       +113.9 ps                                           top-19
-hold, SS and FF                                 +4.7 ps at SS (shift), +5.9 ps at FF                top-19
+setup, SS                                       +113.9 ps                                           top-20
+hold, SS and FF                                 +4.9 ps at SS (shift), +5.9 ps at FF                top-20
 tile alone, setup at SS, hold at SS and FF      +43.2 ps, +11.9 ps and +0.6 ps                      tile-10
-both levels flat, setup at SS                   +31.1 ps                                            top-19
-both levels flat, hold at SS and FF             +14.5 ps and +2.3 ps                                top-19
+both levels flat, setup at SS                   +31.1 ps                                            top-20
+both levels flat, hold at SS and FF             +14.5 ps and +2.3 ps                                top-20
 ==============================================  ==================================================  =================
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels under ``build/handoff``, one folder a level. The chip takes ``build/handoff/mlse_top``. The tile's folder, ``build/handoff/mlse_tile``, serves only a look inside the block, since the top's GDS and timing views already hold the tiles. ``make handoff`` draws the drop maps from the sign-off folders of both levels, so it runs after sign-off, and ``make signoff`` ends with it.
+``make handoff`` collects the views of both levels of release 1.0 under ``build/handoff``, one folder a level, and ``make freeze-handoff`` those of release 1.1 under ``build/handoff_1.1``, with the ECO'd top in ``mlse_top`` and the tile of release 1.0 beside it. The chip takes ``build/handoff_1.1/mlse_top``. The tile's folder, ``build/handoff/mlse_tile``, serves only a look inside the block, since the top's GDS and timing views already hold the tiles. ``make handoff`` draws the drop maps from the sign-off folders of both levels, so it runs after sign-off, and ``make signoff`` ends with it.
 
 =================  =====================================  ===========================================================  ==================
 View               File                                   Content                                                      Built by
@@ -211,10 +211,10 @@ Scan is full and mux-based, and the chains exist only in the layout. ``test_mode
 Chains                     Numbers         Flip-flops a chain              Run
 =========================  ==============  ==============================  ========
 40 in each tile            ``40t + i``     165 to 166                      tile-10
-20 of the top              320 to 339      274 to 275                      top-19
+20 of the top              320 to 339      274 to 276                      top-20
 =========================  ==============  ==============================  ========
 
-Chain ``40t + i`` is chain ``i`` of tile ``t``. The longest chains hold 275 flip-flops, so a full load takes 275 shift cycles. The scan shift simulation of the routed top with the routed tile in each of its eight places passed through all 340 chains (run top-19). The hand-off holds the constraints of functional mode and scan shift, and capture has no mode of its own in them.
+Chain ``40t + i`` is chain ``i`` of tile ``t``. The longest chains hold 276 flip-flops, so a full load takes 276 shift cycles. The scan shift simulation of the routed top with the routed tile in each of its eight places passed through all 340 chains (runs top-19 and top-20). The hand-off holds the constraints of functional mode and scan shift, and capture has no mode of its own in them.
 
 APB
 ---

@@ -37,6 +37,7 @@ top-17   mlse_top   30ff8b6     routed       0 (+80.0)   0         0 (+7.3)   0 
 top-18   mlse_top   30ff8b6     routed       0 (+98.1)   0         0 (+6.6)   0         0        3,455       Clock balance and clean sign-off
 tile-10  mlse_tile  5f737f0     routed       0 (+31.1)   0         0 (+1.8)   0         0        5,468       Clock balance and clean sign-off
 top-19   mlse_top   5f737f0     routed       0 (+98.1)   0         0 (+6.6)   0         0        3,455       Clock balance and clean sign-off
+top-20   mlse_top   1.1 patch   ECO          0 (+98.1)   0         0 (+6.6)   0         0        3,458       CTRL.FREEZE as an ECO
 =======  =========  ==========  ===========  ==========  ========  =========  ========  =======  ==========  ======================
 
 The area of a synthesis run is the netlist's cell area. That of a placed run includes the tap cells. The top's area is its own logic, with the tiles as black boxes. Run tile-0 was made on an uncommitted version of the RTL at five engines a tile, and is kept only for its cell count. Run tile-1 had the transmit-bus pins on M4 and M6 and tile-2 on M4 alone. Runs top-1 and top-2 are the top's flow on the views of tile-1 and tile-2, stopped at the floorplan and at scan stitching. Runs top-3 to top-10 are the top's flow through placement on the views of tile-2, and their overflow is the global route's total over capacity on all layers.
@@ -50,5 +51,7 @@ Runs tile-8 and top-15 are the flows of tile-7 and top-14 run again from an empt
 Runs tile-9, top-16 and top-17 are on the RTL of commit 30ff8b6, whose APB register crossing changed after the freeze. The tile's RTL and layout are those of tile-8, and it was signed off again with its own bench added. The top was routed anew and then mended by the ECO stage on its routed database, so its figures are those after the ECO: top-16 repaired slew and the hold ends under 3 ps, and top-17 also gave the input ports' paths the hold that timing across both levels asks for.
 
 Run top-18 is the top's flow with the tree stage that balances the tiles' mean register arrival to the top's, on the views of tile-9. Runs tile-10 and top-19 are one ``make signoff`` from an empty build folder on a clean clone of commit 48ab3c2, on the RTL of commit 5f737f0, which differs from 30ff8b6 only by assertions for simulation. Their layouts are byte for byte those of tile-9 and top-18 (the same DEF sha256). The top's area is the flow's design area less the eight tiles' outlines.
+
+Run top-20 is the ECO of release 1.1 on the routed database of top-19, with the RTL of 5f737f0 and the patch ``eco/freeze.patch``. Its figures are those of the ECO stage's own timing after routing and extraction, and its area is that of top-19 with the patch's 41 cells added and 8 removed.
 
 The release runs of commit 48ab3c2 (``make release``, the sign-off command with the release bars at both levels on the databases of tile-10 and top-19) are recorded in Release 1.0, beside the hand-off's manifest (``release_manifest.txt``).

@@ -6,13 +6,33 @@ Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state
 
 The picture is the routed top of run top-19, drawn by `make doc-image`.
 
+## Release 1.1
+
+Release 1.1 adds CTRL bit 3, FREEZE, which holds the detector's tables and mode while the estimates can still be read (the interface specification, section Frozen tables). It is an ECO on the routed top of release 1.0: the tiles, the RTL in `rtl/` and the layout scripts of release 1.0 stay as they are, so `make` rebuilds the released database, and the RTL, model and bench changes are the patch `eco/freeze.patch`, which make applies to a copy under `build/mlse_top_freeze`. A scripted stage copies the changed cones of the patched synthesis into the released routed top and routes the nets that they touch (`flow/mlse_top_freeze/`, `flow/eco/cones.py`). The ECO'd top is signed off by `signoff/mlse_top_freeze.toml`, with the locked limits of the top, a `[frozen]` table whose start is the released routed DEF and goals on the patch's size. The record is in `runs/` (CTRL.FREEZE as an ECO, and Release 1.1).
+
+Release 1.1 is commit 8c9ada2. On a clean clone of it, with an empty build folder, `make signoff` rebuilt release 1.0 (its routed top with the same DEF sha256, `15e5e4d7...d036`, as the build that release 1.0 was handed off from), signed off its tile and top again, made the ECO and signed off the ECO'd top: SIGNOFF PASS for `mlse_tile` (27 checks, its lock check not applicable because the lock's folder was not yet beside that clone; it passed in the tile's release run), `mlse_top` (30) and `mlse_top_freeze` (31), with every own check of both tops and both hand-offs passing. The two commands of `make release` ran on the same build and ended SIGNOFF PASS for `mlse_tile` (28) and `mlse_top_freeze` (31) under the release bars, with nothing open. Two builds of that commit, the clean one and the working one with GDS streamed apart, handed off the same 31 files of release 1.0 byte for byte, GDS and drop maps included. Later commits change documents and records only. The figures below come from that run (run top-20), beside those of release 1.0.
+
+| Target | Specification | Release 1.1 (ECO'd top, run top-20) | Release 1.0 (top-19) |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 28 ps uncertainty | 1.176 ns | top +113.9 ps; flat across both levels +31.1 ps | +113.9 ps; flat +31.1 ps |
+| Hold at SS and FF, 8 ps uncertainty | met | top +4.9 ps at SS (a shift link), +5.9 ps at FF; flat +14.5 ps at SS, +2.3 ps at FF | +4.7 and +5.9 ps; flat +14.5 and +2.3 ps |
+| Decided symbols a cycle | at least 21 | 25.6 at full input rate | 25.6 |
+| Transmit-bus latency | at most 7 cycles | 6 | 6 |
+| Static IR drop in every tile at 1.25 times the workload's power | at most 3% a rail | worst 1.55% (`u_tile2`, VSS); the top at 1x 0.88% | 1.55%; 0.88% |
+| SLVT share of the top's cells | at most 28% | 4.4% | 4.4% |
+| Scan chains of the top | at most 300 flip-flops | 20 chains of 274 to 276, all 340 shifted | 274 to 275 |
+| Frozen from release 1.0: pins, pin order, outline, placement, clock tree | kept | 0 changes beyond the 8 swept gates and the 3 new flip-flops as sinks of existing leaves | |
+| Size of the patch (goals) | cells added at most 41, removed at most 8, moved 0, resized 0, nets rerouted at most 1,000 | 41, 8, 0, 0 and 662 | |
+| Clock arrival at the released registers | as released | within 2.83 ps at SS and 2.23 ps at FF | |
+| Top's views against release 1.0 | LEF equal, Liberty within the view check's tolerances | LEF equal; worst arc of every port group within 3.98 ps (SS), 3.59 ps (TT), 3.76 ps (FF) | |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond stock, no open or short | the same |
+| Testbench mutants of the top, main and control draws | 26/30 and 14/20 | 28/30 and 17/20 on the patched top | 29/30 and 17/20 |
+| Coverage of the top, lines and branches | 90% | 100% and 100% on the patched top | 100% and 100% |
+| Cells | about 265,000 (the sizing record) | 264,663 at synthesis (8 x 31,392 + 13,527) | 264,646 |
+
 ## Release 1.0
 
-Release 1.0 is commit 48ab3c2. On a clean clone of it, `make signoff` ended SIGNOFF PASS at both levels with every own check passing (runs tile-10 and top-19), and `make release` ended SIGNOFF PASS at both levels under the release bars, with nothing open. The record is in `runs/` (Release 1.0), with the hand-off's manifest. Later commits change documents and records only.
-
-## Status
-
-Both levels are **signed off**. One `make signoff` from an empty build folder on a clean clone of commit 48ab3c2 ended SIGNOFF PASS for the tile (run tile-10) and then for the top with the tile's GDS and views inside it (run top-19), with both outline goals met. The project's own checks and the hand-off passed in the same run. The RTL was frozen at commit 6de99c1, and two changes with their reasons followed (the specification, section RTL freeze), the second for simulation alone. The figures below come from that run, whose record is in `runs/` (Clock balance across the levels and the clean sign-off); `runs/signoff.csv` keeps the sign-off figures recorded by runs tile-9 and top-17, and the record check of this run passed against them within its tolerances.
+Release 1.0 is commit 48ab3c2. On a clean clone of it, `make signoff` ended SIGNOFF PASS at both levels with every own check passing (runs tile-10 and top-19), and `make release` of that commit (now `make release-1.0`) ended SIGNOFF PASS at both levels under the release bars, with nothing open. The record is in `runs/` (Release 1.0), with the hand-off's manifest. Its figures, below, are those of that run; `runs/signoff.csv` keeps the sign-off figures recorded by runs tile-9 and top-17, and the record check of that run passed against them within its tolerances.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,18 +55,22 @@ The die is 541.384 x 193.590 um with a 20.232 um spine. The tile is 127.008 x 86
 
 ## What is closed and what is open
 
-Closed: the specification and its review table (`doc/`), every finding covered by a run; the reference model and the self-checking testbenches (twelve runs of the block, including one lane split over three copies, an APB reset with `clk` stopped and the tail estimator's saturations, and a bench of the tile's own ports), with assertions of the clock-gating rule; the RTL at four engines a tile, frozen; the constraints of both levels and modes; both levels from synthesis through clock tree, routing, the top's ECO on its routed database, fill and GDS, signed off in one clean run; flat timing across both levels, the top's Liberty views against flat timing, scan shift through all 340 chains, the four-state reset check, the floorplan and SLVT checks; the hand-off views of both levels, the drop maps, the drop of every tile at 1.25 times the workload's power, the LEF-against-GDS check and the manifest (`make handoff`); the integration notes (`doc/integration.rst`); release 1.0, with the release bars passed at both levels.
+Closed: the specification and its review table (`doc/`), every finding covered by a run; the reference model and the self-checking testbenches (twelve run entries of the block, including one lane split over three copies, an APB reset with `clk` stopped and the tail estimator's saturations, and a bench of the tile's own ports), with assertions of the clock-gating rule; the RTL at four engines a tile, frozen; the constraints of both levels and modes; both levels from synthesis through clock tree, routing, the top's hold ECO on its routed database, fill and GDS, signed off in one clean run; flat timing across both levels, the top's Liberty views against flat timing, scan shift through all 340 chains, the four-state reset check, the floorplan and SLVT checks; the hand-off views of both levels, the drop maps, the drop of every tile at 1.25 times the workload's power, the LEF-against-GDS check and the manifest (`make handoff`); the integration notes (`doc/integration.rst`); release 1.0, with the release bars passed at both levels.
+
+Closed in release 1.1: CTRL.FREEZE in the interface specification, the model and the bench (six directed runs, which share one run entry); the ECO stage on the released routed top, with 41 cells added, 8 swept and no released cell moved; the ECO'd top's sign-off under its `[frozen]` table and goals; every own check on the ECO'd top, with the clock arrival at every released register against the released top; its hand-off beside the released tile's views, with the abstract equal to the released one and the timing views within the view check's tolerances of the released ones (`make freeze-handoff`); hand-off GDS and pictures that repeat byte for byte on a rebuild.
 
 Open, and weaknesses:
+- The router moved wires of about 600 nets near the new cells that the patch did not touch (662 rerouted nets in sign-off's count, against the 120 that the patch touched). The registers' clock arrivals moved by at most 2.83 ps (SS), and one arc of the top's slow view (`scan_in[327]` setup) by 5.47 ps, while every port group's worst arc stays within 3.98 ps.
+- A frozen window end writes no table entry, which the top's ports do not show; the bench sees only the bank, the mode and the decisions. The cycle in which a window end samples the configuration is not fixed by the specification, so the bench's runs of a FREEZE write that meets a window end accept either outcome of each.
+- The bench's twelve run entries took 46 s in the sign-off of the patched top, over the 40 s above which the sign-off command warns that its gate-level and mutant runs slow down. The checks passed.
 - The tile's fast-corner hold is met by 0.6 ps on its own (`dsp_data[141]` into its input register), and by 35.1 ps in flat timing, where the top delivers its inputs at least 14.1 ps after the tile's mean clock. A larger hold margin in the tile would cost area, since its utilisation is already 52.0%.
-- The twelve bench runs took 40.05 s together in the top's sign-off of run top-19, just over the 40 s above which the sign-off command warns that its gate-level and mutant runs slow down. The check passed.
 - The block is about 32% over the 200,000 cells first planned, at the smallest accepted engine count (the run record Engines per tile).
-- Mutant survivors: six clock-gate enables of power only (four in the tile's draw, two in the top's), which the new assertions catch in the benches but which the sign-off's mutant runs, carrying no assertion, cannot; one dispatch term of a tile that never takes another block, and one spine valid bit read only with an engine select, neither reachable from the top's ports.
+- Mutant survivors: six clock-gate enables of power only (four in the tile's draw, two in the top's), which the new assertions catch in the benches but which the sign-off's mutant runs, carrying no assertion, cannot; one dispatch term of a tile that never takes another block, and one spine valid bit read only with an engine select, neither reachable from the top's ports; on the patched top, the copy of FREEZE on every transfer rather than on CTRL writes alone, which differs only inside an APB reset that clears both sides.
 - The per-tile drop at 1.25x takes the top's drop at each copy's supply terminal and a copy's current from its feed vias, both of which err high, because sign-off reports no power for each copy.
 - The DRC deck looks at a sample of windows (220 of the top's 1,100 and 36 of the tile's 117 a run; further draws passed in earlier runs).
 - The view check gives the view the flat reference register's clock arrival, so it does not judge the views' clock-tree-path tables; the top's views have not served a level above.
 - `rtl/mlse_top.sv` instantiates its eight tiles one by one, with their own spine connections, rather than in a loop.
-- A reading of the scripts after the release found comments that break the team's style (second sentences in capitals, opening docstrings of the Python checks) and one stale figure in a hook's comment (`tools/pnr_hooks.tcl`, the delay cells that padding cost). They stay as released, since any change to a layout script reruns its stages. The top's views stage counts the eight tile pins among the 5,357 registers whose mean latency it writes beside each view (5,349 registers of its own).
+- A reading of the scripts after release 1.0 found comments that break the team's style (second sentences in capitals, opening docstrings of the Python checks) and one stale figure in a hook's comment (`tools/pnr_hooks.tcl`, the delay cells that padding cost). They stay as released, since any change to a layout script reruns its stages. The top's views stage counts the eight tile pins among the 5,357 registers whose mean latency it writes beside each view (5,349 registers of its own).
 
 ## Building and testing
 
@@ -54,9 +78,9 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs the model's own tests, the check that `tests/cases` matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 19 minutes on a clean clone of commit 48ab3c2, beside a `make signoff` run.
+It runs the model's own tests, the check that `tests/cases` matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 48 minutes on a clean clone of commit 8c9ada2, beside two other sign-off runs on the same machine. The patched top's mutant runs make it longer than the 20 minutes aimed at.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It took 68 minutes on a clean clone of commit 48ab3c2. `make release` then runs the sign-off command with the release bars at both levels. `make tile-place`, `make top-place` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). The hand-off's GDS carry the commit's time as their stream date and its pictures no time, so two builds of one commit hand off the same bytes. It took 187 minutes on a clean clone of commit 8c9ada2, with the two release runs and other sign-off runs beside it on the same machine (68 minutes for release 1.0 alone on an idle machine). `make release` then runs the sign-off command with the release bars on the tile and on the ECO'd top, and `make release-1.0` on both levels of release 1.0. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off and is configured in `signoff/`. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. ASAP7 comes from the installed OpenROAD flow's platform folder.
 
@@ -65,12 +89,13 @@ The project needs the installed sign-off command `signoff`, which is the project
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, detection algorithm, floorplan, design review, integration notes |
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
+| `eco/` | the patch of release 1.1 to the RTL, the model and the bench |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/`, `tests/` | testbench, generated vectors, four-state reset check |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts of the tile and the top |
+| `flow/` | layout scripts of the tile and the top, and the ECO of release 1.1 on the top |
 | `signoff/` | sign-off configurations, the specification's limits, the drop analyses' feed points |
-| `scripts/` | floorplan, SLVT, scan shift, flat timing and view checks, drop maps and the drop of every tile, LEF against GDS, hand-off manifest |
+| `scripts/` | floorplan, SLVT, scan shift, flat timing and view checks, drop maps and the drop of every tile, LEF against GDS, hand-off manifest and GDS dates, the ECO's comparisons of views and clock arrivals and its picture |
 | `runs/` | run table and run records |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
