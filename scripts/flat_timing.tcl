@@ -51,12 +51,16 @@ foreach register [all_registers -clock clk] {
 set all_tile_registers [concat {*}[dict values $tile_registers]]
 set tile_outputs [get_pins -of_objects $tiles -filter "direction == output"]
 
+# one path comes back for each path group (clk, pclk, path delay, asynchronous), so the worst of them is taken
 proc group_slack {side args} {
-  set paths [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
-  if {![llength $paths]} {
-    return ""
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  get_property [lindex $paths 0] slack
+  return $worst
 }
 
 # worst slack of each group of paths: inside one tile, between the levels, from tile to tile along the transmit bus,
