@@ -11,8 +11,7 @@ from mlse_model import ADDR, CONFIG_MASK, CONFIG_RESET, DFE, FULL, REDUCED, Mode
 CASES = model.ROOT / "tests" / "cases"
 WRITER = "model/generate.py"
 
-# apb timing in clk cycles, taken at the sign-off periods
-CLK_NS = 1.176
+# apb timing in clk cycles, at the sign-off periods unless --clk-ns gives another clk period
 PCLK_NS = 10.0
 
 
@@ -20,12 +19,13 @@ def pclks(count):
     return math.ceil(count * PCLK_NS / CLK_NS)
 
 
-PRESET_RELEASE = pclks(5)
-READ_TIME = pclks(8)
-WRITE_TIME = pclks(12)
-WRITE_LANDS = pclks(1)
-STALE = pclks(14)
+def use_period(clk_ns):
+    global CLK_NS, PRESET_RELEASE, READ_TIME, WRITE_TIME, WRITE_LANDS, STALE
+    CLK_NS = clk_ns
+    PRESET_RELEASE, READ_TIME, WRITE_TIME, WRITE_LANDS, STALE = map(pclks, (5, 8, 12, 1, 14))
 
+
+use_period(1.176)
 READ, WRITE, APB_RESET, CUT_WRITE, HELD_WRITE, STOPPED_RESET = range(6)
 
 ENGINES, LATENCY = model.read_interface()
@@ -1079,11 +1079,41 @@ def readme(runs):
     return "".join(text)
 
 
+def readme_at(runs, released_ns):
+    """The readme, which at another clk period than the released one names the option in the
+    command that writes the folder again and the testbench's period and folder."""
+    text = readme(runs)
+    if CLK_NS == released_ns:
+        return text
+    changes = [
+        ("Run ``python3 model/generate.py`` from the repository root",
+         f"Run ``python3 model/generate.py --clk-ns {CLK_NS} --out DIR`` from the repository "
+         "root, with DIR this folder,"),
+        (f"{PCLK_NS:.0f} ns clock periods.",
+         f"{PCLK_NS:.0f} ns clock periods, so the testbench must run with "
+         f"``+period_ns={CLK_NS}`` and read this folder through ``+cases``."),
+    ]
+    for old, new in changes:
+        if old not in text:
+            raise ModelError(f"the readme has no sentence with '{old}'")
+        text = text.replace(old, new, 1)
+    return text
+
+
 def main(arguments):
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the model.")
     parser.add_argument("names", nargs="*", help="runs to write, all by default")
     parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder of the runs")
+    parser.add_argument("--clk-ns", type=float, default=CLK_NS,
+                        help=f"clk period in ns that the APB schedules assume, {CLK_NS} by default")
     options = parser.parse_args(arguments)
+    if options.clk_ns <= 0:
+        parser.error(f"the clk period must be positive, not {options.clk_ns} ns")
+    released_ns = CLK_NS
+    if options.clk_ns != released_ns and options.out.resolve() == CASES.resolve():
+        parser.error(f"--clk-ns {options.clk_ns} needs another --out, since {CASES} holds the "
+                     f"vectors at {released_ns} ns")
+    use_period(options.clk_ns)
     names = options.names
     unknown = set(names) - {f.__name__ for f in RUNS}
     if unknown:
@@ -1100,7 +1130,7 @@ def main(arguments):
         print(f"{run.name}: {len(run.cycles)} cycles, {len(run.beats)} decision beats, "
               f"{len(run.detector.windows)} windows")
     if not names:
-        (options.out / "README.rst").write_text(readme(runs))
+        (options.out / "README.rst").write_text(readme_at(runs, released_ns))
 
 
 if __name__ == "__main__":

@@ -226,5 +226,37 @@ class ApbOperations(unittest.TestCase):
         self.assertEqual(run.blackouts[-1][1], run.apb_high + generate.STALE)
 
 
+class ClockPeriod(unittest.TestCase):
+    def tearDown(self):
+        generate.use_period(1.176)
+
+    def short_run(self):
+        run = generate.Run("short", 1, "A short run.")
+        generate.startup(run, [("CTRL", 0x0700)], ["CTRL"])
+        run.traffic(200)
+        return run.build()
+
+    def test_released_period(self):
+        run = self.short_run()
+        self.assertEqual(run.ops[0][:2], [43, 146])
+        self.assertEqual(run.config.events["CTRL"], [(52, 146, 0x0700)])
+        text = generate.readme_at([run], 1.176)
+        self.assertEqual(text, generate.readme([run]))
+        self.assertIn("from 120 cycles before its start", text)
+
+    def test_grade_period(self):
+        generate.use_period(1.052)
+        run = self.short_run()
+
+        # reset release, landing and deadline of the write after 5, 1 and 12 pclk cycles
+        self.assertEqual(run.ops[0][:2], [48, 163])
+        self.assertEqual(run.config.events["CTRL"], [(58, 163, 0x0700)])
+        text = generate.readme_at([run], 1.176)
+        self.assertIn("from 134 cycles before its start", text)
+        self.assertIn("Deadlines assume 1.052 ns", text)
+        self.assertIn("``python3 model/generate.py --clk-ns 1.052 --out DIR``", text)
+        self.assertIn("``+period_ns=1.052``", text)
+
+
 if __name__ == "__main__":
     unittest.main()
