@@ -147,6 +147,9 @@ tile-equiv-routed: $(TILE)/12_final.odb
 -include flow/mlse_top/rules.mk
 TOP_BUILD ?= $(BUILD)/mlse_top
 -include flow/mlse_top_freeze/rules.mk
+-include flow/mlse_tile_950/rules.mk
+-include flow/mlse_top_950/rules.mk
+-include flow/mlse_top_950/vectors.mk
 
 .PHONY: top-early
 top-early: $(TOP_BUILD)/1_synth.v
@@ -157,8 +160,9 @@ all: tile-gds tile-views
 synth: tile-synth top-synth
 early: tile-early top-early
 
-# landing checks: the specification's lock, the design files and the bench at both levels and on the patched top of
-# release 1.1, the tile's flow through placement, its equivalence with the rtl, and the early sign-off of the placed
+# landing checks: the specification's lock, the design files and the bench at both levels, on the patched top of
+# release 1.1 and on both levels of the 950 MHz grade at its own period and vectors (the same rtl and bench, so its
+# coverage and mutants are those of the released levels), the tile's flow through placement, its equivalence with the rtl, and the early sign-off of the placed
 # tile and the top's netlist
 .PHONY: ci
 # coverage and mutants are judged at both levels, mutants drawn over each level's own modules. The top's constraints are
@@ -171,6 +175,9 @@ ci: tools-check
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_tile
 	$(MAKE) freeze-source
 	$(SIGNOFF) run signoff/mlse_top_freeze.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_top_freeze
+	$(SIGNOFF) run signoff/mlse_tile_950.toml --only lock,design,bench --out $(BUILD)/ci/mlse_tile_950
+	$(MAKE) grade-vectors
+	$(SIGNOFF) run signoff/mlse_top_950.toml --only lock,design,bench --out $(BUILD)/ci/mlse_top_950
 	$(MAKE) tile-place tile-equiv tile-early
 	$(MAKE) top-early TILE_LIB= TILE_LEF=
 	python3 scripts/check_floorplan.py tile $(TILE)/8_placed.def --netlist $(TILE)/8_placed.v \
@@ -180,6 +187,9 @@ ci: tools-check
 validate:
 	$(SIGNOFF) validate signoff/mlse_tile.toml
 	$(SIGNOFF) validate signoff/mlse_top.toml
+	$(SIGNOFF) validate signoff/mlse_top_freeze.toml
+	$(SIGNOFF) validate signoff/mlse_tile_950.toml
+	$(SIGNOFF) validate signoff/mlse_top_950.toml
 
 clean:
 	rm -rf $(TILE) $(TOP_BUILD) $(BUILD)/flow
@@ -192,15 +202,17 @@ HANDOFF := $(BUILD)/handoff
 # hands off the same bytes. The GDS in the results folders keep their own dates. Without git the date is 2000-01-01
 HANDOFF_EPOCH ?= $(or $(shell git log -1 --format=%ct 2>/dev/null),946684800)
 
-# $(1) design, $(2) results folder, $(3) environment of the level, $(4) sign-off folder
+# $(1) design, $(2) results folder, $(3) environment of the level, $(4) sign-off folder, $(5) constraints by mode if
+# not the level's own
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(1)
 	python3 scripts/gds_date.py $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds --epoch $(HANDOFF_EPOCH)
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	cp $(2)/12_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/12_final.spef $(HANDOFF)/$(1)/$(1).spef
-	for mode in func shift; do \
-	  $(3) SDC_FILE=constraints/$(1).$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/$(1).$$mode.sdc \
+	for pair in $(or $(5),func=constraints/$(1).func.sdc shift=constraints/$(1).shift.sdc); do \
+	  mode=$${pair%%=*}; \
+	  $(3) SDC_FILE=$${pair#*=} SDC_OUT=$(HANDOFF)/$(1)/$(1).$$mode.sdc \
 	    $(PNR_RUN) -log $(HANDOFF)/$(1)/sdc_$$mode.log flow/common/sdc.tcl > /dev/null || exit 1; \
 	done
 	python3 scripts/ir_map.py $(4)/ir $(HANDOFF)/$(1) --report $(4)/report.json --sources signoff/$(1).power.toml
@@ -223,29 +235,51 @@ handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile/report.json $(BUILD)/signoff_top/report.json \
 	  --def mlse_tile=$(TILE)/12_final.def --def mlse_top=$(TOP_BUILD)/12_final.def --stream-date $(HANDOFF_EPOCH)
 
-# every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the hand-off,
-# first of release 1.0 and then of the ECO of release 1.1 on its top. The top's sign-off reads the tile's, so the levels
-# run one after the other
-.PHONY: signoff
+# every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the
+# hand-offs: release 1.0, the ECO of release 1.1 on its top and the 950 MHz grade. Each lane runs its steps one after
+# the other, and lanes whose inputs stand run side by side
+.PHONY: signoff signoff-lanes signoff-tile signoff-top-layout signoff-top signoff-handoff signoff-freeze \
+  signoff-freeze-handoff signoff-tile-950 signoff-top-950
 signoff:
-	$(MAKE) tile-gds tile-views
-	$(MAKE) tile-signoff
-	$(MAKE) top-gds top-views
-	$(MAKE) top-signoff
-	tests/xcheck.sh
-	$(MAKE) tile-checks top-checks scan-shift-tile scan-shift-top flat-timing view-check
-	$(MAKE) handoff
-	$(MAKE) freeze-gds freeze-views
-	$(MAKE) freeze-signoff
-	$(MAKE) freeze-checks
-	$(MAKE) freeze-handoff
+	$(MAKE) -j1 tile-gds tile-views
+	$(MAKE) -j4 signoff-lanes
+signoff-lanes: signoff-handoff signoff-freeze-handoff signoff-top-950
 
-# the release bars on the tile and the ECO'd top of release 1.1, or on both levels of release 1.0, on the layouts that
-# make signoff built and signed off. Nothing may be open
+signoff-tile:
+	$(MAKE) -j1 tile-signoff
+	$(MAKE) -j1 tile-checks scan-shift-tile
+signoff-top-layout:
+	$(MAKE) -j1 top-gds top-views
+signoff-top: signoff-top-layout
+	$(MAKE) -j1 top-signoff
+	tests/xcheck.sh
+	$(MAKE) -j1 top-checks scan-shift-top flat-timing view-check
+signoff-handoff: signoff-tile signoff-top
+	$(MAKE) -j1 handoff
+signoff-freeze: signoff-top-layout
+	$(MAKE) -j1 freeze-gds freeze-views
+	$(MAKE) -j1 freeze-signoff
+	$(MAKE) -j1 freeze-checks
+signoff-freeze-handoff: signoff-tile signoff-freeze
+	$(MAKE) -j1 freeze-handoff
+signoff-tile-950:
+	$(MAKE) -j1 tile-950-gds tile-950-views
+	$(MAKE) -j1 tile-950-signoff
+signoff-top-950: signoff-tile-950 signoff-freeze
+	$(MAKE) -j1 top-950-gds top-950-views
+	$(MAKE) -j1 top-950-signoff
+	$(MAKE) -j1 top-950-checks
+	$(MAKE) -j1 grade-handoff
+
+# the release bars on the tile and the ECO'd top of release 1.1 and on both levels of the 950 MHz grade, or on both
+# levels of release 1.0, on the layouts that make signoff built and signed off. Nothing may be open
 .PHONY: release release-1.0
-release: $(TILE)/final.gds $(TILE_VIEWS) $(FREEZE)/final.gds $(FREEZE_VIEWS) $(FREEZE_SOURCE)/patched
+release: $(TILE)/final.gds $(TILE_VIEWS) $(FREEZE)/final.gds $(FREEZE_VIEWS) $(FREEZE_SOURCE)/patched \
+  $(TILE_950)/final.gds $(TILE_950_VIEWS) $(TOP_950)/final.gds grade-vectors
 	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile
 	$(SIGNOFF) run signoff/mlse_top_freeze.toml --release --out $(BUILD)/release_top_freeze
+	$(SIGNOFF) run signoff/mlse_tile_950.toml --release -j $(THREADS) --out $(BUILD)/release_tile_950
+	$(SIGNOFF) run signoff/mlse_top_950.toml --release --out $(BUILD)/release_top_950
 
 release-1.0: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile

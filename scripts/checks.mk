@@ -1,8 +1,13 @@
 CHECKS = $(BUILD)/checks
 
+# the constraints of the top that flat timing and the view check read
+FLAT_SDC = constraints/mlse_top.func.sdc
+
 # the tile's routed netlist, and the top's routed one once it exists, else its placed one
 TILE_NETLIST = $(TILE)/12_final.v
 TILE_SPEF = $(TILE)/12_final.spef
+TILE_CHAINS = $(TILE)/scan_chains.tsv
+TILE_VIEW_DIR = $(TILE)
 TOP_STAGE = $(if $(wildcard $(TOP_BUILD)/12_final.v),12_final,8_placed)
 TOP_NETLIST = $(TOP_BUILD)/$(TOP_STAGE).v
 TOP_PARASITICS = $(if $(filter 8_placed,$(TOP_STAGE)),estimated,extracted)
@@ -12,11 +17,11 @@ TOP_SPEF = $(if $(filter estimated,$(TOP_PARASITICS)),$(CHECKS)/mlse_top_placed.
 
 # scan shift through every chain: the tile's 40, and all 340 of the top with the tile's netlist in each tile
 scan-shift-tile:
-	THREADS=$(THREADS) tools/scan_shift.sh $(CHECKS)/scan_tile tile $(TILE_NETLIST) $(TILE)/scan_chains.tsv
+	THREADS=$(THREADS) tools/scan_shift.sh $(CHECKS)/scan_tile tile $(TILE_NETLIST) $(TILE_CHAINS)
 
 scan-shift-top:
 	THREADS=$(THREADS) tools/scan_shift.sh $(CHECKS)/scan_top top $(TOP_NETLIST) $(TOP_BUILD)/scan_chains.tsv \
-	  $(TILE_NETLIST) $(TILE)/scan_chains.tsv
+	  $(TILE_NETLIST) $(TILE_CHAINS)
 
 # flat timing of the top with its eight tiles, one corner a session
 flat-timing: flat-timing-slow flat-timing-fast
@@ -31,7 +36,7 @@ flat-timing-slow: FLAT_LIBRARY_CORNER = SS
 flat-timing-fast: FLAT_LIBRARY_CORNER = FF
 flat-timing-slow flat-timing-fast: flat-timing-%: flat-timing-parasitics
 	@TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TOP_PARASITICS=$(TOP_PARASITICS) TILE_NETLIST=$(TILE_NETLIST) \
-	  TILE_SPEF=$(TILE_SPEF) SDC_FILE=constraints/mlse_top.func.sdc CORNER=$* REPORT_DIR=$(CHECKS)/flat_$* \
+	  TILE_SPEF=$(TILE_SPEF) SDC_FILE=$(FLAT_SDC) CORNER=$* REPORT_DIR=$(CHECKS)/flat_$* \
 	  LIB_FILES="$(call corner_libs,$(FLAT_LIBRARY_CORNER))" \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$*.log 2>&1 || { tail -5 $(CHECKS)/flat_timing_$*.log; exit 1; }
 	@grep -v '^read \|^wrote \|^generated-by' $(CHECKS)/flat_timing_$*.log
@@ -42,7 +47,7 @@ flat-timing-slow flat-timing-fast: flat-timing-%: flat-timing-parasitics
 VIEW_CHECK_TOLERANCE := 5
 VIEW_CHECK_INPUT_HOLD_TOLERANCE := 8
 VIEW_CHECK_ENV = TOP_NETLIST=$(TOP_BUILD)/12_final.v TOP_SPEF=$(TOP_BUILD)/12_final.spef TILE_NETLIST=$(TILE_NETLIST) \
-  TILE_SPEF=$(TILE_SPEF) SDC_FILE=constraints/mlse_top.func.sdc TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
+  TILE_SPEF=$(TILE_SPEF) SDC_FILE=$(FLAT_SDC) TOLERANCE=$(VIEW_CHECK_TOLERANCE) \
   INPUT_HOLD_TOLERANCE=$(VIEW_CHECK_INPUT_HOLD_TOLERANCE) REPORT_DIR=$(CHECKS)/view_$* CORNER=$* \
   VIEW_LATENCY=$(TOP_BUILD)/mlse_top_$*.latency
 VIEW_CHECK_LOG = $(CHECKS)/view_check_$*
@@ -57,7 +62,7 @@ view-check-fast: VIEW_LIBRARY_CORNER = FF
 view-check-slow view-check-typical view-check-fast: view-check-%:
 	@mkdir -p $(CHECKS)/view_$*
 	@rm -f $(CHECKS)/view_$*/*.tsv
-	@$(VIEW_CHECK_ENV) SIDE=latency LIB_FILES="$(call corner_libs,$(VIEW_LIBRARY_CORNER)) $(TILE)/mlse_tile_$*.lib" \
+	@$(VIEW_CHECK_ENV) SIDE=latency LIB_FILES="$(call corner_libs,$(VIEW_LIBRARY_CORNER)) $(TILE_VIEW_DIR)/mlse_tile_$*.lib" \
 	  $(PNR_RUN) scripts/view_check.tcl > $(VIEW_CHECK_LOG)_latency.log 2>&1 || { tail -5 $(VIEW_CHECK_LOG)_latency.log; exit 1; }
 	@$(VIEW_CHECK_ENV) SIDE=flat LIB_FILES="$(call corner_libs,$(VIEW_LIBRARY_CORNER))" \
 	  $(PNR_RUN) scripts/view_check.tcl > $(VIEW_CHECK_LOG)_flat.log 2>&1 || { tail -5 $(VIEW_CHECK_LOG)_flat.log; exit 1; }

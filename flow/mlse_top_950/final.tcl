@@ -1,0 +1,1 @@
+source flow/mlse_top/final.tcl
