@@ -32,12 +32,13 @@ export NUM_CORES := $(THREADS)
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
 
 # $(1) stamp, $(2) files whose content decides whether a stage runs again, $(3) settings that decide too.
-# the stamp is rewritten only when that content changes, so dates alone never start a stage
+# the stamp is rewritten only when that content changes, so dates alone never start a stage. Lanes of make signoff
+# that run side by side check the same stamps, so each writes a scratch file of its own
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@scratch=$$@.new.$$$$$$$$; { echo '$(3)'; sha256sum $(2); } > $$$$scratch && \
+	  if cmp -s $$$$scratch $$@; then rm $$$$scratch; else mv $$$$scratch $$@; fi
 endef
 
 # $(1) level, $(2) its results folder, $(3) its environment, $(4) its settings, $(5) what every stage of the level
