@@ -1,7 +1,7 @@
 # options and commands that only laypnr has, for the speed grade's repair on a routed database
 
-# sizes, pin swaps, buffers and the clock arrival of late registers on extracted wires. Every round is routed and
-# extracted again, and undone where it gains too little. Hold repair pads only the ends that miss, since padding
+# sizes, pin swaps, buffers and the clock arrival of late registers on extracted wires. every round is routed and
+# extracted again, and undone where it gains too little. hold repair pads only the ends that miss, since padding
 # those that meet narrowly cost 281 delay cells in the full tile
 proc repair_on_routes {rounds setup_margin hold_margin utilisation route_args} {
   set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
