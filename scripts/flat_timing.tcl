@@ -188,3 +188,14 @@ if {$top_routed} {
   report_clock_skew -setup -digits 1
   report_clock_skew -hold -digits 1
 }
+
+# verdict on the routed levels. estimated wires and ideal clocks give no sign-off figures, so a placed top is not judged
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {!$top_routed} {
+  puts "flat timing: NOT JUDGED, the top is placed only"
+} elseif {$setup < 0 || $hold < 0} {
+  error [format "flat timing: FAIL at corner %s, setup %.1f ps, hold %.1f ps" $::env(CORNER) $setup $hold]
+} else {
+  puts [format "flat timing: PASS at corner %s, setup %.1f ps, hold %.1f ps" $::env(CORNER) $setup $hold]
+}
