@@ -238,7 +238,8 @@ handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 
 # every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the
 # hand-offs: release 1.0, the ECO of release 1.1 on its top and the 950 MHz grade. Each lane runs its steps one after
-# the other, and lanes whose inputs stand run side by side
+# the other, and lanes whose inputs stand run side by side. The grade's hand-off is built even where its checks fail,
+# and make then fails at the end
 .PHONY: signoff signoff-lanes signoff-tile signoff-top-layout signoff-top signoff-handoff signoff-freeze \
   signoff-freeze-handoff signoff-tile-950 signoff-top-950
 signoff:
@@ -269,8 +270,7 @@ signoff-tile-950:
 signoff-top-950: signoff-tile-950 signoff-freeze
 	$(MAKE) -j1 top-950-gds top-950-views
 	$(MAKE) -j1 top-950-signoff
-	$(MAKE) -j1 top-950-checks
-	$(MAKE) -j1 grade-handoff
+	status=0; $(MAKE) -j1 top-950-checks || status=1; $(MAKE) -j1 grade-handoff || status=1; exit $$status
 
 # the release bars on the tile and the ECO'd top of release 1.1 and on both levels of the 950 MHz grade, or on both
 # levels of release 1.0, on the layouts that make signoff built and signed off. Nothing may be open

@@ -53,7 +53,7 @@
   "model": "model/mlse_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/mlse_tile/config.tcl", "sdc": ["constraints/mlse_tile.func.sdc"]},
+  "flow": {"config": "flow/mlse_tile_950/config.tcl", "sdc": ["constraints/mlse_tile_950.func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

@@ -54,7 +54,7 @@
   "model": "build/mlse_top_freeze/source/model/mlse_model.py",
   "macros": ["mlse_tile"],
   "platform": "asap7",
-  "flow": {"config": "flow/mlse_top/config.tcl", "sdc": ["constraints/mlse_top.func.sdc"]},
+  "flow": {"config": "flow/mlse_top_950/config.tcl", "sdc": ["constraints/mlse_top_950.func.sdc"]},
   "goal": {"figure": "bench_decided_symbols_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,11 +1,15 @@
-# worst slack over a cell's outputs, at the corner of the check
+# worst slack over a cell's outputs, at the corner of the check. a cell that drives no timed data, such as a clock
+# gate, reads as having none to spare, so that no step changes it
 proc output_slack {inst side} {
-  set worst 1e9
+  set worst ""
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
     set slack [get_property $pin slack_$side]
-    if {$slack ne "" && $slack < $worst} {
+    if {$slack ne "" && $slack < 1e9 && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }
+  }
+  if {$worst eq ""} {
+    return -1e9
   }
   return $worst
 }
@@ -21,39 +25,59 @@ proc output_slew {inst} {
   return $worst
 }
 
-# standard cells of the logic, without taps, fill, blocks and the clock tree's buffers
+# standard cells of the logic, without taps, fill, blocks, the clock tree's buffers and the clock gates
 proc logic_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [$master getName] eq $::tap_master} continue
-    if {[string match clkbuf* [$inst getName]]} continue
+    if {[string match clkbuf* [$inst getName]] || [string match ICG* [$master getName]]} continue
     lappend cells $inst
   }
   return $cells
 }
 
-# every lvt cell on a path under the setup slack at SS takes its slvt twin of the same footprint, unless an output
-# is under the hold floor at FF, since slvt shortens the early paths through the cell too. Returns the swapped cells
-proc swap_to_slvt {setup_slack hold_floor} {
+# lvt cells on paths under the setup slack at SS take their slvt twins of the same footprint, the worst first, until
+# slvt cells make up the given share of the level's cells. a cell with an output under the hold floor at FF keeps lvt,
+# since slvt shortens the early paths through it too. returns the swapped cells
+proc swap_to_slvt {setup_slack hold_floor share_limit} {
   set swapped {}
   for {set round 1} {$round <= 4} {incr round} {
-    set count 0
+    set cells 0
+    set slvt 0
+    set candidates {}
     set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [$master getName] eq $::tap_master} continue
+      incr cells
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
+    }
     foreach inst [logic_cells] {
       set master [[$inst getMaster] getName]
       if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} continue
       set cell [get_cells [$inst getName]]
-      if {[output_slack $cell max] >= $setup_slack} continue
+      set slack [output_slack $cell max]
+      if {$slack >= $setup_slack} continue
       if {[output_slack $cell min] < $hold_floor} {
         incr kept
         continue
       }
-      replace_cell [$inst getName] $twin
-      lappend swapped [$inst getName]
+      lappend candidates [list [$inst getName] $twin $slack]
+    }
+    set budget [expr {int(floor($share_limit * $cells)) - $slvt}]
+    set count 0
+    foreach candidate [lsort -real -index 2 $candidates] {
+      if {$count >= $budget} break
+      lassign $candidate name twin
+      replace_cell $name $twin
+      lappend swapped $name
       incr count
     }
-    puts [format "slvt round %d: %d cells, %d kept for hold, setup %.1f ps, hold at FF %.1f ps" $round $count $kept \
+    puts [format "slvt round %d: %d of %d cells, %d kept for hold, share %.1f%%, setup %.1f ps, hold at FF %.1f ps" \
+      $round $count [llength $candidates] $kept [expr {100.0 * ($slvt + $count) / $cells}] \
       [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
     if {$count == 0} break
   }
@@ -86,7 +110,7 @@ proc smaller_masters {master} {
 }
 
 # cells whose outputs have slack to spare at both corners take the smallest drive that keeps the given slack and
-# drives its nets under the slew limit at SS. Returns the changed cells with their former masters
+# drives its nets under the slew limit at SS. returns the changed cells with their former masters
 proc downsize_off_critical {setup_slack keep_slack hold_floor slew_limit} {
   set downsized {}
   foreach inst [logic_cells] {

@@ -1,11 +1,14 @@
 source flow/mlse_tile/config.tcl
 
-# threshold voltage by path: every lvt cell on a path under this setup slack at SS takes its slvt twin, unless an
-# output of the cell is under the hold floor at FF, since slvt shortens the early paths through it too
-set slvt_setup_slack 0
+# threshold voltage by path: lvt cells on paths under this setup slack at SS take their slvt twins, the worst first,
+# up to a share of slvt cells under the specification's 28%. the slack is wider than the miss, because flat timing
+# of both levels read up to 37 ps more than the tile alone on paths that met by 9 ps, where its timer counted gate
+# inputs that switch together
+set slvt_setup_slack 45
 set slvt_hold_floor 10
+set slvt_share_limit 0.278
 
-# downsizing off the critical cones pays for the sizes that the repair on the routes buys. A cell is made smaller
+# downsizing off the critical cones pays for the sizes that the repair on the routes buys. a cell is made smaller
 # only where all its outputs keep this much setup slack at SS and hold slack at FF before and after, and its nets'
 # slew stays well under the library's limit
 set downsize_setup_slack 100

@@ -43,3 +43,10 @@ tile-950-checks: $(TILE_950)/12_final.odb
 	python3 scripts/check_floorplan.py tile $(TILE_950)/12_final.def --netlist $(TILE_950)/12_final.v --stage final \
 	  --lef $(LEF_FILES) --signal-layers $(SIGNAL_LAYERS) --config flow/mlse_tile/config.tcl
 	python3 scripts/slvt_share.py $(TILE_950)/12_final.v
+
+# the grade's routed tile at 0.25 um a pixel, for the run record
+.PHONY: tile-950-image
+tile-950-image: $(TILE_950)/12_final.odb
+	IMAGE_DEF=$(TILE_950)/12_final.def IMAGE_FILE=$(TILE_950)/12_final.png IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/image.tcl > $(TILE_950)/image.log 2>&1
+	convert $(TILE_950)/12_final.png -resize 50% -colors 64 -define png:exclude-chunks=date,time PNG8:$(TILE_950)/12_final_small.png

@@ -10,7 +10,7 @@ read_clocked_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 report_stage 10_released
 
-set swapped [swap_to_slvt $slvt_setup_slack $slvt_hold_floor]
+set swapped [swap_to_slvt $slvt_setup_slack $slvt_hold_floor $slvt_share_limit]
 set downsized [downsize_off_critical $downsize_setup_slack $downsize_keep_slack $downsize_hold_floor \
   $downsize_slew_limit]
 set saved 0.0

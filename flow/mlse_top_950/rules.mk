@@ -51,7 +51,7 @@ top-950-checks: $(TOP_950)/12_final.odb $(TOP_950_VIEWS) $(TILE_950)/12_final.od
 	  --lef $(LEF_FILES) $(TOP_950_TILE_LEF) --signal-layers $(TOP_SIGNAL_LAYERS) --config flow/mlse_top/config.tcl
 	python3 scripts/slvt_share.py $(TOP_950)/12_final.v
 	$(MAKE) -j1 tile-950-checks
-	$(MAKE) -j1 scan-shift-top flat-timing view-check TOP_BUILD=$(TOP_950) TILE_NETLIST=$(TILE_950)/12_final.v \
+	$(MAKE) -j1 -k scan-shift-top flat-timing view-check TOP_BUILD=$(TOP_950) TILE_NETLIST=$(TILE_950)/12_final.v \
 	  TILE_SPEF=$(TILE_950)/12_final.spef TILE_VIEW_DIR=$(TILE_950) CHECKS=$(GRADE_CHECKS) \
 	  FLAT_SDC=constraints/mlse_top_950.func.sdc
 
@@ -73,3 +73,11 @@ grade-handoff: $(TILE_950)/final.gds $(TILE_950_VIEWS) $(TOP_950)/final.gds $(TO
 	  --top-signoff $(BUILD)/signoff_top_950 --csv $(HANDOFF)/ir_tiles.csv
 	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile_950/report.json $(BUILD)/signoff_top_950/report.json \
 	  --def mlse_tile=$(TILE_950)/12_final.def --def mlse_top=$(TOP_950)/12_final.def --stream-date $(HANDOFF_EPOCH)
+
+# the grade's routed top at 0.4 um a pixel, cut to 64 colours to stay small, for the run record
+.PHONY: top-950-image
+top-950-image: $(TOP_950)/12_final.odb
+	IMAGE_DEF=$(TOP_950)/12_final.def IMAGE_FILE=$(TOP_950)/12_final.png IMAGE_RESOLUTION=0.4 \
+	  LEF_FILES="$(LEF_FILES) $(TOP_950_TILE_LEF)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  flow/common/image.tcl > $(TOP_950)/image.log 2>&1
+	convert $(TOP_950)/12_final.png -resize 50% -colors 64 -define png:exclude-chunks=date,time PNG8:$(TOP_950)/12_final_small.png

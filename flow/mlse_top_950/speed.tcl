@@ -13,7 +13,7 @@ read_clocked_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 report_stage 11_released
 
-set swapped [swap_to_slvt $slvt_setup_slack $slvt_hold_floor]
+set swapped [swap_to_slvt $slvt_setup_slack $slvt_hold_floor $slvt_share_limit]
 remove_fillers
 if {[worst_slack -max -corner slow] < $repair_setup_margin} {
   repair_on_routes $repair_rounds $repair_setup_margin $repair_hold_margin $repair_utilisation \
