@@ -132,19 +132,114 @@ proc downsize_off_critical {setup_slack keep_slack hold_floor slew_limit} {
   return $downsized
 }
 
-# nets of the given cells lose their wires and are routed again, after a global route of those alone
-proc route_cells_again {names stage} {
+# worst setup slack over a register's data inputs, its clock pin left out
+proc data_input_slack {register} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    if {[string match */CLK [get_full_name $pin]]} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the clock net at the head of a branch of the tree: up through the tree's buffers to a clock gate or the port
+proc clock_root {net} {
+  set buffer [net_driver $net]
+  while {$buffer ne "" && [string match clkbuf* [$buffer getName]]} {
+    set net [[$buffer findITerm A] getNet]
+    set buffer [net_driver $net]
+  }
+  return $net
+}
+
+# worst slack of the paths that a register launches, at one corner
+proc launch_slack {register side corner} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $register -filter "direction == output"] {
+    foreach path [find_timing_paths -from $pin -path_delay $side -corner $corner] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# registers that launch paths under the setup slack at SS, and take their own data with time to spare, are clocked
+# earlier: each moves to the net of the tree, within reach and under the same clock gate, that advances it least
+# beyond what its paths miss by the margin, or else most, while its launch keeps the hold floor at both corners. the
+# tree at FF is taken as fast_share times as long as at SS. returns the nets that gained or lost a pin
+proc advance_launch_clocks {setup_slack margin input_slack hold_floor reach fast_share} {
   set block [ord::get_db_block]
-  global_route -start_incremental
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [set driver [net_driver $net]] ne "" && [string match clkbuf* [$driver getName]]} {
+      lappend leaves $net
+    }
+  }
   set nets {}
-  foreach name $names {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  foreach register [all_registers -edge_triggered] {
+    set slack [output_slack $register max]
+    if {$slack >= $setup_slack || [data_input_slack $register] < $input_slack} continue
+    set name [get_full_name $register]
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set buffer [net_driver $leaf]
+    if {$buffer eq "" || ![string match clkbuf* [$buffer getName]]} continue
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set wire [expr {$arrival - [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]}]
+    set room [expr {min([launch_slack $register min slow], [launch_slack $register min fast] / $fast_share) - $hold_floor}]
+    set room [expr {min($room, [data_input_slack $register] - $input_slack)}]
+    set need [expr {$setup_slack - $slack + $margin}]
+    set targets [list [list [[$buffer findITerm A] getNet] \
+      [expr {$arrival - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]]]
+    set root [clock_root $leaf]
+    lassign [[$block findInst $name] getLocation] x y
+    foreach other $leaves {
+      if {$other eq $leaf} continue
+      set driver [net_driver $other]
+      lassign [$driver getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $reach * [$block getDbUnitsPerMicron]} continue
+      if {[clock_root $other] ne $root} continue
+      set advance [expr {$arrival - $wire - [get_property [get_pins [$driver getName]/Y] arrival_max_rise]}]
+      lappend targets [list $other $advance]
+    }
+    set best ""
+    set best_advance 0
+    foreach target [lsort -real -index 1 $targets] {
+      lassign $target net advance
+      if {$advance <= 0 || $advance > $room} continue
+      if {$best eq "" || $best_advance < $need} {
+        set best $net
+        set best_advance $advance
       }
-      lappend nets [$net getName]
+    }
+    if {$best eq ""} continue
+    puts [format "clock %.1f ps earlier: %s (setup %.1f ps, room %.1f ps), from %s to %s" $best_advance $name $slack \
+      $room [$leaf getName] [$best getName]]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    lappend nets $leaf $best
+  }
+  return [lsort -unique $nets]
+}
+
+# the given nets lose their wires and are routed again, after a global route of those alone
+proc route_nets_again {nets stage} {
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   set reports $::env(RESULTS_DIR)/reports
@@ -152,5 +247,20 @@ proc route_cells_again {names stage} {
   detailed_route -bottom_routing_layer $::routing_bottom_layer -top_routing_layer $::routing_top_layer \
     -output_drc $reports/${stage}_drc.rpt -verbose 1
   check_routed_wiring
-  return [lsort -unique $nets]
+}
+
+# nets of the given cells lose their wires and are routed again
+proc route_cells_again {names stage} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $names {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  route_nets_again $nets $stage
+  return [lsort -unique [lmap net $nets {$net getName}]]
 }

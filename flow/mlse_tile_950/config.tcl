@@ -16,6 +16,15 @@ set downsize_keep_slack 50
 set downsize_hold_floor 20
 set downsize_slew_limit 120
 
+# registers that launch late paths and take their own data with time to spare are clocked earlier, by a net of the
+# tree near them, as far as the paths need and their launch's hold allows. the tree at FF is about 0.6 times as long
+# as at SS
+set advance_margin 5
+set advance_input_slack 20
+set advance_hold_floor 3
+set advance_reach 20
+set advance_fast_share 0.6
+
 # repair on the routed tile inside the released core, whose cells fill it to 52%
 set repair_rounds 6
 set repair_utilisation 52
