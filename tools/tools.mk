@@ -8,6 +8,7 @@ SYNTH_SUMMARY = grep -h 'FLOW-040'
 PNR := laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_HOOKS := tools/pnr_hooks.tcl
+TIMER_HOOKS := tools/pnr_timer_hooks.tcl
 
 SIM := poppy
 
