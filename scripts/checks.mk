@@ -37,7 +37,7 @@ flat-timing-fast: FLAT_LIBRARY_CORNER = FF
 flat-timing-slow flat-timing-fast: flat-timing-%: flat-timing-parasitics
 	@TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) TOP_PARASITICS=$(TOP_PARASITICS) TILE_NETLIST=$(TILE_NETLIST) \
 	  TILE_SPEF=$(TILE_SPEF) SDC_FILE=$(FLAT_SDC) CORNER=$* REPORT_DIR=$(CHECKS)/flat_$* \
-	  LIB_FILES="$(call corner_libs,$(FLAT_LIBRARY_CORNER))" \
+	  LIB_FILES="$(call corner_libs,$(FLAT_LIBRARY_CORNER))" TIMER_HOOKS=$(TIMER_HOOKS) \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(CHECKS)/flat_timing_$*.log 2>&1 || { tail -5 $(CHECKS)/flat_timing_$*.log; exit 1; }
 	@grep -v '^read \|^wrote \|^generated-by' $(CHECKS)/flat_timing_$*.log
 

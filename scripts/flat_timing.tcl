@@ -1,7 +1,8 @@
 source flow/common/flow.tcl
 source scripts/flat_design.tcl
 
-require_files "flat timing" {LIB_FILES TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF SDC_FILE}
+require_files "flat timing" {LIB_FILES TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF SDC_FILE TIMER_HOOKS}
+source $::env(TIMER_HOOKS)
 if {$::env(TOP_PARASITICS) ni {extracted estimated}} {
   error "flat timing: TOP_PARASITICS must be extracted or estimated, not '$::env(TOP_PARASITICS)'"
 }
@@ -24,6 +25,9 @@ if {$top_routed} {
   set ::clock_tree_built 1
 }
 read_constraints $::env(SDC_FILE)
+
+# gates are timed as the sign-off times them, one input at a time
+timer_model_signoff
 
 set tile_pins [get_pins -of_objects $tiles]
 foreach side {max min} {
@@ -188,6 +192,12 @@ if {$top_routed} {
   report_clock_skew -setup -digits 1
   report_clock_skew -hold -digits 1
 }
+
+# the router's own gate model reads some paths up to 37 ps later, for comparison only
+timer_model_router
+puts [format "flat timing: with gate inputs that switch together, setup %.1f ps, hold %.1f ps" [worst_slack -max] \
+  [worst_slack -min]]
+timer_model_signoff
 
 # verdict on the routed levels. estimated wires and ideal clocks give no sign-off figures, so a placed top is not judged
 set setup [worst_slack -max]
