@@ -7,6 +7,7 @@ FLAT_SDC = constraints/mlse_top.func.sdc
 TILE_NETLIST = $(TILE)/12_final.v
 TILE_SPEF = $(TILE)/12_final.spef
 TILE_CHAINS = $(TILE)/scan_chains.tsv
+TOP_CHAINS = $(TOP_BUILD)/scan_chains.tsv
 TILE_VIEW_DIR = $(TILE)
 TOP_STAGE = $(if $(wildcard $(TOP_BUILD)/12_final.v),12_final,8_placed)
 TOP_NETLIST = $(TOP_BUILD)/$(TOP_STAGE).v
@@ -20,7 +21,7 @@ scan-shift-tile:
 	THREADS=$(THREADS) tools/scan_shift.sh $(CHECKS)/scan_tile tile $(TILE_NETLIST) $(TILE_CHAINS)
 
 scan-shift-top:
-	THREADS=$(THREADS) tools/scan_shift.sh $(CHECKS)/scan_top top $(TOP_NETLIST) $(TOP_BUILD)/scan_chains.tsv \
+	THREADS=$(THREADS) tools/scan_shift.sh $(CHECKS)/scan_top top $(TOP_NETLIST) $(TOP_CHAINS) \
 	  $(TILE_NETLIST) $(TILE_CHAINS)
 
 # flat timing of the top with its eight tiles, one corner a session

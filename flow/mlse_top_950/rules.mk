@@ -43,9 +43,10 @@ top-950-signoff: $(TOP_950)/12_final.odb $(TOP_950)/final.gds $(TILE_950_VIEWS) 
 
 # the project's own checks on the grade: four-state reset, floorplan, slvt share and channels of both levels, scan
 # shift through all 340 chains, flat timing of both levels at 1.052 ns and the view check, on the grade's tile. The
-# speed ECO leaves the chains as released
+# speed ECO leaves the chains as released, so the chains are those of the ECO'd top of release 1.1
 GRADE_CHECKS := $(BUILD)/checks_950
-top-950-checks: $(TOP_950)/12_final.odb $(TOP_950_VIEWS) $(TILE_950)/12_final.odb $(FREEZE_SOURCE)/patched
+top-950-checks: $(TOP_950)/12_final.odb $(TOP_950_VIEWS) $(TILE_950)/12_final.odb $(FREEZE_SOURCE)/patched \
+  $(FREEZE)/scan_chains.tsv
 	tests/xcheck.sh $(BUILD)/xcheck_950 designs/mlse_top_950.json
 	python3 scripts/check_floorplan.py top $(TOP_950)/12_final.def --netlist $(TOP_950)/12_final.v --stage final \
 	  --lef $(LEF_FILES) $(TOP_950_TILE_LEF) --signal-layers $(TOP_SIGNAL_LAYERS) --config flow/mlse_top/config.tcl
@@ -53,7 +54,7 @@ top-950-checks: $(TOP_950)/12_final.odb $(TOP_950_VIEWS) $(TILE_950)/12_final.od
 	$(MAKE) -j1 tile-950-checks
 	$(MAKE) -j1 -k scan-shift-top flat-timing view-check TOP_BUILD=$(TOP_950) TILE_NETLIST=$(TILE_950)/12_final.v \
 	  TILE_SPEF=$(TILE_950)/12_final.spef TILE_VIEW_DIR=$(TILE_950) CHECKS=$(GRADE_CHECKS) \
-	  FLAT_SDC=constraints/mlse_top_950.func.sdc
+	  FLAT_SDC=constraints/mlse_top_950.func.sdc TOP_CHAINS=$(FREEZE)/scan_chains.tsv
 
 # hand-off of the 950 MHz grade: both levels' views, whose abstracts must equal those of release 1.0, with the
 # constraints of the grade, and each tile's drop at 1.25 times the grade's own workload power
