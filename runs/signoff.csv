@@ -13,6 +13,20 @@ mlse_tile,setup_slack_ns,0.04321
 mlse_tile,synth_cells,31392
 mlse_tile,timed_endpoints,34372
 mlse_tile,wire_length_um,239066
+mlse_tile_950,bench_decided_symbols_per_cycle,25.6
+mlse_tile_950,bench_txb_latency_cycles,6
+mlse_tile_950,cell_area_um2,5432.42
+mlse_tile_950,core_area_um2,10517.2
+mlse_tile_950,die_area_um2,10973.5
+mlse_tile_950,excepted_endpoints,0
+mlse_tile_950,exceptions,3
+mlse_tile_950,hold_slack_ns,0.001531
+mlse_tile_950,period_ns,1.052
+mlse_tile_950,power_mw,20.1506
+mlse_tile_950,setup_slack_ns,0.011807
+mlse_tile_950,synth_cells,31392
+mlse_tile_950,timed_endpoints,34372
+mlse_tile_950,wire_length_um,239429
 mlse_top,bench_decided_symbols_per_cycle,25.6
 mlse_top,bench_txb_latency_cycles,6
 mlse_top,cell_area_um2,3410.5
@@ -28,6 +42,21 @@ mlse_top,setup_slack_ns,0.095602
 mlse_top,synth_cells,13510
 mlse_top,timed_endpoints,37827
 mlse_top,wire_length_um,441260
+mlse_top_950,bench_decided_symbols_per_cycle,25.6
+mlse_top_950,bench_txb_latency_cycles,6
+mlse_top_950,cell_area_um2,3357.74
+mlse_top_950,core_area_um2,104403
+mlse_top_950,die_area_um2,104807
+mlse_top_950,excepted_endpoints,1052
+mlse_top_950,exceptions,10
+mlse_top_950,hold_slack_ns,0.004937
+mlse_top_950,max_delays_ns,1.052
+mlse_top_950,period_ns,1.052
+mlse_top_950,power_mw,179.854
+mlse_top_950,setup_slack_ns,0.021768
+mlse_top_950,synth_cells,13527
+mlse_top_950,timed_endpoints,37842
+mlse_top_950,wire_length_um,442443
 mlse_top_freeze,bench_decided_symbols_per_cycle,25.6
 mlse_top_freeze,bench_txb_latency_cycles,6
 mlse_top_freeze,cell_area_um2,3357.74
