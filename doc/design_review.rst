@@ -154,3 +154,49 @@ CTRL.FREEZE is added to the top as an ECO (the specification, section RTL freeze
      - Only cones whose function differs on 10,000 random patterns of the register outputs and ports are copied, with nets that the released netlist already has reused. Sign-off's equivalence proves the result against the patched synthesis.
      - the equiv and rtl checks of the ECO'd top's sign-off
      - run: equiv and rtl pass on top-20
+
+Release 1.2 plan review
+-----------------------
+
+The plan of the 950 MHz speed grade (the specification, section Speed grade of 950 MHz) was reviewed against the requirements, the plan and the grade's limits before any layout work, with the five findings below. Each was taken into the plan or the limits before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G-1
+     - The top's route stage moves the pins that the router reaches from the next track onto the wire's track (25 pins of the released top, ``dec_data[31]`` among them). A new placement and route of the top would move other pins, so the grade's abstract would differ from the released one, while pins held where they stand bring back the via spacing faults at the die edge that the move cured.
+     - high
+     - Both levels of the grade are speed ECOs on the routed databases of release 1.0 (the top on the ECO'd top of release 1.1), so every pin shape, the pin order and the outline stay as routed and no pin is routed anew. The grade's configurations hold them to release 1.0's DEF in a ``[frozen]`` table, and the view stage compares each abstract with the released one byte for byte.
+     - the ``[frozen]`` pins, pin order and outline of both grade configurations; ``cmp`` of each level's LEF in ``make tile-950-views``, ``top-950-views`` and ``grade-handoff``; the sign-off's DRC of the grade's top
+     - run tile-19 and top-23: ``[frozen]`` pins, pin order and outline pass in both grade sign-offs, and both LEFs equal release 1.0's
+   * - G-2
+     - The routed tile holds 5,468.4 um2 of cells in a core of 10,517 um2 (51.995%), and the floorplan check allows 50 to 52%. Synthesis at a shorter period grew the loop's unit by 21% in early trials, so a grade that only reported its utilisation would drop a requirement.
+     - high
+     - The tile stays at 52%. Its speed comes from slvt for lvt by path (the same footprint), smaller drives off the critical cones paying for the sizes that the repair on the routes buys inside a 52% limit, and the clock arrival of late registers.
+     - the floorplan check's utilisation of the grade's routed tile (``make tile-950-checks``)
+     - run tile-19: 52.0% routed (5,469 um2), the floorplan check passes
+   * - G-3
+     - Port budgets scaled with the period (samples in 421 ps instead of 470) would let the grade spend 49 to 68 ps more inside than the neighbours leave it, since their delays to the pins do not change with the grade.
+     - high
+     - The grade's top limits and constraints keep the absolute budgets of 850 MHz (470, 530, 650 and 590 ps, APB 4 ns). Only the tile's internal split between the levels follows the period.
+     - sign-off timing of ``mlse_top_950`` against its locked limits; flat timing of both levels at 1.052 ns
+     - run top-23: sign-off timing passes at the absolute budgets; flat timing +4.2 ps at SS and +248.3 ps at FF
+   * - G-4
+     - The vectors schedule APB operations in core-clock cycles against a 10 ns ``pclk``, and the FREEZE runs aim a CTRL write at a window end from the timing of 1.176 ns. At 1.052 ns a ``pclk`` cycle spans about 9.5 core cycles, so the writes land elsewhere and the runs, which accept either outcome, pass without meeting the window end.
+     - medium
+     - The generator takes the period as an option. The grade's vectors are written at 1.052 ns into ``tests/cases/grade_950`` (released design) and, with ``eco/grade_950.patch`` after the release 1.1 patch, into the build folder (patched top), and the vectors' check covers every folder that the generator writes. At 1.052 ns every ``freeze_meet`` write landed 4 edges after its window end with the aims of 1.176 ns, so the grade patch gives ``freeze_meet`` aims of its own.
+     - the grade's bench runs at 1.052 ns; the table of aimed window ends in the run record The 950 MHz speed grade
+     - run top-23: the grade's bench passes at 1.052 ns, and the four aimed window ends of ``freeze_meet`` are hit
+   * - G-5
+     - The grade's top is built from the RTL with the release 1.1 patch, which edits the estimator, the register block, the bench and the model, and the lock left the patch out, so a register added through the patch would pass the lock.
+     - medium
+     - The lock holds the patch with the RTL and both benches.
+     - ``signoff lock`` in every grade run
+     - runs tile-19 and top-23: the lock check passes

@@ -78,6 +78,24 @@ The transmit bus crosses a row with one register stage a tile. The registers of 
 
 The minimum input delay of every tile input is 0 ps. Every input comes from a register of the top or of the neighbouring tile, whose data cannot change before its own clock edge and clock-to-output time, so the top can guarantee no less once its registers and the tiles' are clocked at the same mean. Flat timing across both levels (runs top-18 and top-19) finds the earliest data at the tiles' ``dsp_`` inputs 14.1 ps after the tile's mean register arrival at FF (44.1 ps at SS), at ``scan_in`` 9.6 ps and at ``txb_in`` 13.5 ps. The tile's tightest hold, +0.6 ps at FF from ``dsp_data[141]`` into ``beat[141]`` in its own sign-off, reads +35.1 ps there, so the budget stays as it is.
 
+Speed grade of 950 MHz
+----------------------
+
+Release 1.2 adds a second speed grade of the same block: the function of release 1.1 with ``clk`` at 1,052 ps (950 MHz) at SS, 0.63 V and 100 C, in the outline and on the pins of release 1.0, so that the chip places it without a change to its floorplan. Every other figure holds as at 850 MHz: the 5% derates, 28 ps of setup and 8 ps of hold uncertainty, hold at SS and FF, SLVT at most 28% of the cells of each level, the tile's 52% utilisation, chains of at most 300 flip-flops, 3% drop a rail in every tile at 1.25 times the grade's own workload power, the transmit bus's six cycles and at least 21 decided symbols a cycle. The detector decides the same number of symbols a cycle, so the grade carries 950/850 times the symbol rate of a copy at 850 MHz.
+
+The top's port budgets are the absolute figures of 850 MHz (samples in 470 ps, decisions out 530 ps, transmit bus in 650 ps and out 590 ps, APB 4 ns, and the functional-mode test ports 235 ps), since the neighbours' delays to and from the pins do not change with the grade. The bounds of the reset release and of the register crossing follow the period (1,052 ps), as their reason states a core period. The tile keeps the released shares of the period at its ports:
+
+=============================================  ===============  ===============  ==========================================
+Ports                                          Input delay      Output delay     Reason
+=============================================  ===============  ===============  ==========================================
+``dsp_*``, ``cfg_*``, ``rst_n``, ``scan_en``,  632 ps           632 ps           60% of 1,052 ps outside the tile
+``scan_in``, ``res_*``, ``scan_out``
+``txb_in``                                     842 ps                            the crossing of the source tile
+``txb_out``                                                     263 ps           the channel and the next tile's west column
+=============================================  ===============  ===============  ==========================================
+
+Flat timing of the released layouts of both levels at 1,052 ps (tile-10 with the ECO'd top-20) finds every spine path between a register of the top and one of a tile with over 600 ps to spare at SS, so the shares need no change there. The grade is the same RTL and synthesis as releases 1.0 and 1.1, and its layouts are speed ECOs on their routed databases (the run record The 950 MHz speed grade).
+
 RTL freeze
 ----------
 
