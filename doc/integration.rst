@@ -235,6 +235,23 @@ Configuration and status cross between ``pclk`` and ``clk`` through request and 
 
 From release 1.1 on, CTRL bit 3 (FREEZE) holds the tables and the mode while TAPS, TAIL_ENERGY and WINDOWS keep updating, for link bring-up and tests of the optical path. Firmware sets it like any CTRL field, and it takes effect at the next window end. It survives a core reset, so a copy brought out of core reset with FREEZE set runs on the slicer table in the reset mode until FREEZE is cleared, and an APB reset clears it. The interface specification, section Frozen tables, gives the outcome where a FREEZE write meets a window end, a fallback, a forced mode or a table write in progress.
 
+Speed grade of 950 MHz
+----------------------
+
+Release 1.2 hands off a second grade of the same block, with ``clk`` at 1.052 ns (950 MHz) at SS, under ``build/handoff_1.2`` (``make grade-handoff``), with the same files as the other hand-offs. It takes the place of a copy at 850 MHz without a change to the chip's floorplan: both abstracts equal those of release 1.0 byte for byte, so the outline, every pin and the supply straps are as above, and the bump map, the clock entry and the APB side are unchanged. The grade's functional SDC gives ``clk`` its period of 1,052 ps and keeps every port budget of the block as at 850 MHz, since the neighbours' delays to the pins do not change with the grade. The crossings between ``pclk`` and ``clk`` are bounded by one period of ``clk``, 1,052 ps. The grade decides the same number of symbols a cycle, so it carries 950/850 times the symbol rate of a copy at 850 MHz.
+
+==============================================  ==================================================  =================
+Timing of the grade at sign-off, 1.052 ns       Slack                                               Run
+==============================================  ==================================================  =================
+setup, SS                                       +21.8 ps                                            top-23
+hold, SS and FF                                 +4.9 ps at SS (shift), +5.9 ps at FF                top-23
+tile alone, setup at SS, hold at SS and FF      +11.8 ps, +10.4 ps and +1.5 ps                      tile-19
+both levels flat, setup at SS                   +4.2 ps                                             top-23
+both levels flat, hold at SS and FF             +11.4 ps and +2.1 ps                                top-23
+==============================================  ==================================================  =================
+
+The grade's clock tree is that of release 1.1, so its views give the same latencies as the table in Clocks within 1.1 ps (``clk`` mean of registers 325.5, 251.8 and 209.5 ps, max arc 354.3, 277.0 and 234.5 ps at SS, TT and FF). The power at the peak workload is 179.85 mW at TT, of which 161.20 mW is in the eight tiles (run top-23), so each rail carries 256.9 mA at 0.7 V. The worst tile drops 1.75% (``u_tile2``, VSS) at 1.25 times that power, and each level at the workload's power stays in its share (tile 0.46%, top 0.98%). The grade's views agree with flat timing within 3.3 ps for every port group at SS, TT and FF, and input hold of ``smp_*`` within 5.7 ps (``make top-950-checks``).
+
 Known limitations
 -----------------
 
@@ -245,3 +262,4 @@ Known limitations
 * The kit has no LVS deck, so LVS traces the metal and vias of the GDS to the cells' pins and extracts no device. The antenna check of sign-off did not apply at either level.
 * The block is about 32% over the 200,000 cells first planned, with 264,646 cells at synthesis at four engines a tile.
 * Six mutant survivors are clock-gate enables that affect power only (four in the tile's draw, two in the top's), and two of the top's cannot be reached from its ports (run top-19).
+* The grade's tile meets hold at FF by 1.5 ps on its own (a scan link between engines, run tile-19) and by 2.1 ps across both levels, and its worst setup path, the path-metric recursion, is met by 11.8 ps with every cell on it slvt.
