@@ -237,40 +237,46 @@ handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	  --def mlse_tile=$(TILE)/12_final.def --def mlse_top=$(TOP_BUILD)/12_final.def --stream-date $(HANDOFF_EPOCH)
 
 # every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the
-# hand-offs: release 1.0, the ECO of release 1.1 on its top and the 950 MHz grade. Each lane runs its steps one after
-# the other, and lanes whose inputs stand run side by side. The grade's hand-off is built even where its checks fail,
-# and make then fails at the end
-.PHONY: signoff signoff-lanes signoff-tile signoff-top-layout signoff-top signoff-handoff signoff-freeze \
-  signoff-freeze-handoff signoff-tile-950 signoff-top-950
+# hand-offs: release 1.0, the ECO of release 1.1 on its top and the 950 MHz grade. A sign-off of a top takes up to
+# 20 GB, so the tiles' two sign-offs run side by side with the layouts of the tops, and then the three tops' sign-offs
+# one after the other, each beside the checks and hand-off of the one before. The grade's hand-off is built even where
+# its checks fail, and make then fails at the end
+.PHONY: signoff signoff-lanes signoff-tile signoff-tile-950 signoff-top-layout signoff-top-950 signoff-grade-checks \
+  signoff-top signoff-top-checks signoff-handoff signoff-freeze signoff-freeze-handoff
 signoff:
 	$(MAKE) -j1 tile-gds tile-views
-	$(MAKE) -j4 signoff-lanes
-signoff-lanes: signoff-handoff signoff-freeze-handoff signoff-top-950
+	$(MAKE) -j3 signoff-lanes
+signoff-lanes: signoff-handoff signoff-freeze-handoff signoff-grade-checks
 
 signoff-tile:
 	$(MAKE) -j1 tile-signoff
 	$(MAKE) -j1 tile-checks scan-shift-tile
+signoff-tile-950:
+	$(MAKE) -j1 tile-950-gds tile-950-views
+	$(MAKE) -j1 tile-950-signoff
 signoff-top-layout:
 	$(MAKE) -j1 top-gds top-views
-signoff-top: signoff-top-layout
+	$(MAKE) -j1 freeze-gds freeze-views
+
+signoff-top-950: signoff-tile signoff-tile-950 signoff-top-layout
+	$(MAKE) -j1 top-950-gds top-950-views
+	$(MAKE) -j1 top-950-signoff
+signoff-grade-checks: signoff-top-950
+	status=0; $(MAKE) -j1 top-950-checks || status=1; $(MAKE) -j1 grade-handoff || status=1; exit $$status
+
+signoff-top: signoff-top-950
 	$(MAKE) -j1 top-signoff
+signoff-top-checks: signoff-top
 	tests/xcheck.sh
 	$(MAKE) -j1 top-checks scan-shift-top flat-timing view-check
-signoff-handoff: signoff-tile signoff-top
+signoff-handoff: signoff-tile signoff-top-checks
 	$(MAKE) -j1 handoff
-signoff-freeze: signoff-top-layout
-	$(MAKE) -j1 freeze-gds freeze-views
+
+signoff-freeze: signoff-top
 	$(MAKE) -j1 freeze-signoff
 	$(MAKE) -j1 freeze-checks
 signoff-freeze-handoff: signoff-tile signoff-freeze
 	$(MAKE) -j1 freeze-handoff
-signoff-tile-950:
-	$(MAKE) -j1 tile-950-gds tile-950-views
-	$(MAKE) -j1 tile-950-signoff
-signoff-top-950: signoff-tile-950 signoff-freeze
-	$(MAKE) -j1 top-950-gds top-950-views
-	$(MAKE) -j1 top-950-signoff
-	status=0; $(MAKE) -j1 top-950-checks || status=1; $(MAKE) -j1 grade-handoff || status=1; exit $$status
 
 # the release bars on the tile and the ECO'd top of release 1.1 and on both levels of the 950 MHz grade, or on both
 # levels of release 1.0, on the layouts that make signoff built and signed off. Nothing may be open
