@@ -70,3 +70,5 @@ Run top-20 is the ECO of release 1.1 on the routed database of top-19, with the 
 Runs tile-11 to tile-20 and top-21 to top-23 are the speed grade of 950 MHz, timed at 1,052 ps: speed ECOs on the routed databases of tile-10 and top-20, on their RTL, synthesis and pins. Their figures are those of the flow's own timing on extracted wires after its last routing round, their overflow is that of the incremental global route, and their DRC count is the router's. Figures marked not kept were read from a run's log, and its layout was not kept. The tile's area is that of tile-10 with the ECO's resized and added cells, and the top's that of top-20, since slvt cells have the lvt cells' footprint. Run top-22 was to be the top on the views of tile-18 in a ``make signoff`` from a clean clone, which was stopped before the top's speed ECO.
 
 The release runs of commit 48ab3c2 (``make release``, the sign-off command with the release bars at both levels on the databases of tile-10 and top-19) are recorded in Release 1.0, beside the hand-off's manifest (``release_manifest.txt``).
+
+Runs tile-19 and top-23 were built again by one ``make signoff`` from an empty build folder on a clean clone of commit 4198d20, with the same DEF sha256 as their working builds, and the release runs of that commit (the sign-off command with the release bars on both levels of the grade) are recorded in Release 1.2, beside the grade's hand-off manifest (``release_1.2_manifest.txt``).
