@@ -1,10 +1,36 @@
 # Ophiolite-MLSE
 
-Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state reduction for an 800G optical DSP, in ASAP7 at 850 MHz. One block (`mlse_top`) decides every third 64-symbol block of one 106.25 Gb/s lane on 32 sequence engines in eight hardened tiles (`mlse_tile`, four engines each). Each engine runs a four-state trellis in full, reduced or DFE-aided mode, and a tail estimator at the top adapts the expected-level tables and picks the mode with hysteresis. A 512-bit transmit bus of another block passes through with a fixed latency of six cycles.
+Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state reduction for an 800G optical DSP, in ASAP7 at 850 MHz. One block (`mlse_top`) decides every third 64-symbol block of one 106.25 Gb/s lane on 32 sequence engines in eight hardened tiles (`mlse_tile`, four engines each). Each engine runs a four-state trellis in full, reduced or DFE-aided mode, and a tail estimator at the top adapts the expected-level tables and picks the mode with hysteresis. A 512-bit transmit bus of another block passes through with a fixed latency of six cycles. Release 1.2 adds a speed grade at 950 MHz in the same outline and on the same pins.
 
 ![Routed top (run top-19): eight tiles, the spine between the rows, the transmit bus west to east](doc/layout.png)
 
 The picture is the routed top of run top-19, drawn by `make doc-image`.
+
+## Release 1.2
+
+Release 1.2 is a second speed grade: the function of release 1.1 with `clk` at 1.052 ns (950 MHz) at SS, in the outline and on the pins of release 1.0, so that the chip takes it without a change to its floorplan (the specification, section Speed grade of 950 MHz). The RTL, the synthesis and the release 1.1 patch are unchanged. Each level is a speed ECO on its released routed database: slvt for lvt by path within the 28% share, resizing paid for by downsizing off the critical cones and repair on the routes, and, in the tile, an earlier clock at the four pipeline registers that launch the add-compare-select loop's last misses (`flow/mlse_tile_950`, `flow/mlse_top_950`). The grade is signed off by `signoff/mlse_tile_950.toml` and `signoff/mlse_top_950.toml`, with the locked limits of their names and a `[frozen]` table on release 1.0's routed DEF of each level. Its bench runs on vectors written at 1.052 ns by the same generator (`tests/cases/grade_950`, and `eco/grade_950.patch` after the release 1.1 patch for the patched top). The record is in `runs/` (The 950 MHz speed grade).
+
+Release 1.2 is commit 4198d20. On a clean clone of it, with an empty build folder, `make signoff` rebuilt releases 1.0 and 1.1 byte for byte (routed DEF sha256 of the tile `3279e369...`, the top `15e5e4d7...` and the ECO'd top `12783f70...`), made the grade and signed off all five configurations: SIGNOFF PASS for `mlse_tile` (28 checks), `mlse_tile_950` (29), `mlse_top_950` (31), `mlse_top` (30) and `mlse_top_freeze` (31), with every own check and the three hand-offs passing. `make signoff` ended with exit status 0 after 225 minutes, with the release runs below beside it for two hours of it, over the three hours aimed at. The release bars ran on the same build: SIGNOFF PASS for `mlse_tile_950` (29) and `mlse_top_950` (31), with their lock, `[frozen]` and record checks passing and nothing open. `mlse_tile` passed the release bars too (28); that of the ECO'd top was not run again on this commit, whose routed DEF is that of release 1.1, on which it passed. The record is in `runs/` (Release 1.2). Later commits change documents and records only. The figures below come from that run (runs tile-19 and top-23), beside those of release 1.1, and the README's figures of the other releases from the runs that their sections name.
+
+| Target | Specification | Release 1.2 (950 MHz, tile-19 and top-23) | Release 1.1 (tile-10 and top-20) |
+|---|---|---|---|
+| Clock period at SS | 1.052 ns (1.176 ns for releases 1.0 and 1.1) | 1.052 ns | 1.176 ns |
+| Setup at SS, 5% OCV, 28 ps uncertainty | met | tile +11.8 ps, top +21.8 ps, and the tiles' minimum period met by 2.2 ps; flat across both levels +4.2 ps | tile +43.2 ps, top +113.9 ps; flat +31.1 ps |
+| Hold at SS and FF, 8 ps uncertainty | met | tile +10.4 ps at SS, +1.5 ps at FF; top +4.9 ps at SS (a shift link), +5.9 ps at FF; flat +11.4 ps at SS, +2.1 ps at FF | tile +11.9 and +0.6 ps; top +4.9 and +5.9 ps; flat +14.5 and +2.3 ps |
+| Port budgets of the top | samples 470 ps, decisions 530 ps, transmit bus 650 and 590 ps, APB 4 ns | met in sign-off at these figures | met |
+| Decided symbols a cycle | at least 21 | 25.6 at full input rate | 25.6 |
+| Transmit-bus latency | at most 7 cycles | 6 | 6 |
+| Static IR drop in every tile at 1.25 times the grade's workload power | at most 3% a rail | worst 1.75% (`u_tile2`, VSS); each level at 1x: tile 0.46%, top 0.98% | 1.55% (`u_tile2`, VSS) |
+| SLVT share of cells, each level | at most 28% | tile 27.7% (9,850 of 35,591), top 4.8% (1,071 of 22,535) | tile 9.1%, top 4.4% |
+| Tile utilisation, routed | 52% | 52.0% | 52.0% |
+| Scan chains | at most 300 flip-flops | tile 40 of 165 to 166, top 20 of 274 to 276, all 340 shifted | the same |
+| Pins, pin order and outline against release 1.0 | unchanged, LEF equal | 0 changes at both levels, both LEFs equal byte for byte | top: 0 changes, LEF equal |
+| Power at the peak workload, TT | | tile 20.15 mW, block 179.85 mW, of which 161.20 mW in the tiles | tile 17.66 mW, top 157.99 mW |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond stock, no open or short, at both levels | the same |
+| Testbench mutants, main and control draws | 85% and 70% | tile 28/30 and 18/20, top 28/30 and 17/20 | tile 28/30 and 18/20, top 28/30 and 17/20 |
+| Coverage, lines and branches | 90% | 100% and 100% at both levels | 100% and 100% |
+
+The power is that of the workload at the grade's clock, so switching and internal power rise with the frequency (950/850 = 1.118). Of the tile's 2.49 mW more than release 1.0's, internal power is 1.54 mW, switching 0.89 mW and leakage 0.055 mW, and the 9,850 slvt cells leak 0.095 mW of the tile's 0.126 mW. The block's 179.85 mW (tiles and the top's own cells) are 103.84 mW internal, 74.95 mW switching and 1.06 mW leakage, against 90.32, 67.06 and 0.62 mW of release 1.1, so the added slvt cells cost the block 0.44 mW of leakage at TT.
 
 ## Release 1.1
 
@@ -59,7 +85,13 @@ Closed: the specification and its review table (`doc/`), every finding covered b
 
 Closed in release 1.1: CTRL.FREEZE in the interface specification, the model and the bench (six directed runs, which share one run entry); the ECO stage on the released routed top, with 41 cells added, 8 swept and no released cell moved; the ECO'd top's sign-off under its `[frozen]` table and goals; every own check on the ECO'd top, with the clock arrival at every released register against the released top; its hand-off beside the released tile's views, with the abstract equal to the released one and the timing views within the view check's tolerances of the released ones (`make freeze-handoff`); hand-off GDS and pictures that repeat byte for byte on a rebuild.
 
+Closed in release 1.2: the 950 MHz grade's specification, its plan review in the review table, and its run record with the released layouts' violations by class; vectors written at 1.052 ns by the same generator, with the aimed FREEZE window ends shown to hit at that period; the speed ECOs of both levels on their released routed databases (slvt by path within the share, repair on the routes and, in the tile, an earlier clock at four launching pipeline registers); SIGNOFF PASS of both levels at 1.052 ns with their `[frozen]` pins, pin order and outline; every own check of the grade (four-state reset, floorplan and SLVT of both levels, scan shift through all 340 chains, flat timing at SS and FF, the top's views against flat timing at SS, TT and FF); its hand-off under `build/handoff_1.2`, with both abstracts equal to release 1.0's and the drop of every tile at 1.25 times the grade's own power; releases 1.0 and 1.1 rebuilt byte for byte beside it; release 1.2, with the release bars passed on both levels of the grade.
+
 Open, and weaknesses:
+- `make signoff` took 225 minutes on a clean clone of the release commit, with release runs beside it for two hours, against about three hours aimed at on an idle machine. Its tops' sign-offs run one after the other, because two of them beside the tiles' ran the machine out of memory. The release run of the ECO'd top was not repeated on commit 4198d20.
+- The grade's tile has 11.8 ps of setup at SS on the path-metric recursion, with every cell of its worst path slvt and 27.7% of its cells slvt against the 28% allowed, so no lever is left there without a change of the loop's RTL. The router's timer reads the tile 9 to 11 ps worse than sign-off, and flat timing on the router's own gate model reads -2.7 ps inside a tile, where the sign-off's model, which the flat check follows, reads +4.2 ps.
+- The grade's tile meets hold at FF by 1.5 ps in its sign-off and by 2.1 ps in flat timing (scan links between engines).
+- The grade's bench runs took 46 to 47 s, over the sign-off command's 40 s warning. Its aimed FREEZE window ends were traced in a zero-delay RTL simulation with a probe that is not kept (the run record The 950 MHz speed grade).
 - The router moved wires of about 600 nets near the new cells that the patch did not touch (662 rerouted nets in sign-off's count, against the 120 that the patch touched). The registers' clock arrivals moved by at most 2.83 ps (SS), and one arc of the top's slow view (`scan_in[327]` setup) by 5.47 ps, while every port group's worst arc stays within 3.98 ps.
 - A frozen window end writes no table entry, which the top's ports do not show; the bench sees only the bank, the mode and the decisions. The cycle in which a window end samples the configuration is not fixed by the specification, so the bench's runs of a FREEZE write that meets a window end accept either outcome of each.
 - The bench's twelve run entries took 46 s in the sign-off of the patched top, over the 40 s above which the sign-off command warns that its gate-level and mutant runs slow down. The checks passed.
@@ -78,9 +110,9 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs the model's own tests, the check that `tests/cases` matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 48 minutes on a clean clone of commit 8c9ada2, beside two other sign-off runs on the same machine. The patched top's mutant runs make it longer than the 20 minutes aimed at.
+It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 51 minutes on a clean clone of commit 49049a1, beside one other sign-off run and, later, a `make signoff` on the same machine. The patched top's mutant runs make it longer than the 20 minutes aimed at.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). The hand-off's GDS carry the commit's time as their stream date and its pictures no time, so two builds of one commit hand off the same bytes. It took 187 minutes on a clean clone of commit 8c9ada2, with the two release runs and other sign-off runs beside it on the same machine (68 minutes for release 1.0 alone on an idle machine). `make release` then runs the sign-off command with the release bars on the tile and on the ECO'd top, and `make release-1.0` on both levels of release 1.0. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). Beside these it makes the 950 MHz grade: the tile's speed ECO on the released tile, the top's on the ECO'd top, both levels' GDS and views, their sign-off, the grade's own checks (`make top-950-checks`) and its hand-off under `build/handoff_1.2` (`make grade-handoff`). The two tiles' sign-offs run side by side with the tops' layouts, and then the sign-offs of the grade's top, the top of release 1.0 and the ECO'd top one after the other, each beside the checks of the one before, since a sign-off of a tile took up to 16 GB and one of a top up to 20 GB of the machine's 47 GB. The hand-off's GDS carry the commit's time as their stream date and its pictures no time, so two builds of one commit hand off the same bytes. It took 225 minutes on a clean clone of commit 4198d20, with three release runs beside it for two hours of it (the record Release 1.2). It ran out of memory with four sign-offs side by side, two of them of a top, before the lanes were ordered so. `make release` then runs the sign-off command with the release bars on the tile and the ECO'd top of release 1.1 and on both levels of the grade, and `make release-1.0` on both levels of release 1.0. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off and is configured in `signoff/`. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. ASAP7 comes from the installed OpenROAD flow's platform folder.
 
@@ -90,11 +122,11 @@ The project needs the installed sign-off command `signoff`, which is the project
 |---|---|
 | `doc/` | specification, interface, detection algorithm, floorplan, design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
-| `eco/` | the patch of release 1.1 to the RTL, the model and the bench |
+| `eco/` | the patch of release 1.1 to the RTL, the model and the bench, and the grade's patch to the vectors' generator on the patched copy |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/`, `tests/` | testbench, generated vectors, four-state reset check |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts of the tile and the top, and the ECO of release 1.1 on the top |
+| `flow/` | layout scripts of the tile and the top, the ECO of release 1.1 on the top, and the speed ECOs of the 950 MHz grade on both levels |
 | `signoff/` | sign-off configurations, the specification's limits, the drop analyses' feed points |
 | `scripts/` | floorplan, SLVT, scan shift, flat timing and view checks, drop maps and the drop of every tile, LEF against GDS, hand-off manifest and GDS dates, the ECO's comparisons of views and clock arrivals and its picture |
 | `runs/` | run table and run records |
