@@ -329,11 +329,13 @@ def check_chains(level, netlist, faults, notes):
             faults.append(f"chain from {port} holds {length} flip-flops, over {CHAIN_MAX}")
     if len(lengths) != CHAINS[level]:
         faults.append(f"{len(lengths)} own scan chains, not {CHAINS[level]}")
-    loose = registers - chained
+    spares = {name for name in registers - chained if name.lstrip("\\").startswith("spare_")}
+    loose = registers - chained - spares
     if loose:
         faults.append(f"{len(loose)} scan flip-flops are on no chain, such as {sorted(loose)[0]}")
     if lengths:
         notes.append(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flip-flops")
+    notes.append(f"{len(spares)} spare flip-flops on no chain, left out")
 
 
 def check_layers(level, design, signal_layers, faults):

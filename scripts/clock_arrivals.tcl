@@ -7,7 +7,11 @@ read_spef $::env(ARRIVAL_SPEF)
 read_clocked_constraints
 
 set file [open $::env(ARRIVAL_FILE) w]
-foreach clock {clk pclk} {
+set clocks {clk pclk}
+if {[info exists ::env(ARRIVAL_CLOCKS)]} {
+  set clocks $::env(ARRIVAL_CLOCKS)
+}
+foreach clock $clocks {
   foreach pin [all_registers -clock $clock -clock_pins] {
     puts $file [format "%s\t%s\t%.2f\t%.2f" $clock [get_full_name $pin] [get_property $pin arrival_min_rise] \
       [get_property $pin arrival_max_rise]]
