@@ -151,6 +151,10 @@ TOP_BUILD ?= $(BUILD)/mlse_top
 -include flow/mlse_tile_950/rules.mk
 -include flow/mlse_top_950/rules.mk
 -include flow/mlse_top_950/vectors.mk
+-include flow/mlse_tile_spare/rules.mk
+-include flow/mlse_top_spare/rules.mk
+-include flow/mlse_tile_rehearsal/rules.mk
+-include flow/mlse_top_rehearsal/rules.mk
 
 .PHONY: top-early
 top-early: $(TOP_BUILD)/1_synth.v
@@ -179,6 +183,8 @@ ci: tools-check
 	$(SIGNOFF) run signoff/mlse_tile_950.toml --only lock,design,bench --out $(BUILD)/ci/mlse_tile_950
 	$(MAKE) grade-vectors
 	$(SIGNOFF) run signoff/mlse_top_950.toml --only lock,design,bench --out $(BUILD)/ci/mlse_top_950
+	$(SIGNOFF) run signoff/mlse_tile_spare.toml --only lock,design --out $(BUILD)/ci/mlse_tile_spare
+	$(SIGNOFF) run signoff/mlse_top_spare.toml --only lock,design --out $(BUILD)/ci/mlse_top_spare
 	$(MAKE) tile-place tile-equiv tile-early
 	$(MAKE) top-early TILE_LIB= TILE_LEF=
 	python3 scripts/check_floorplan.py tile $(TILE)/8_placed.def --netlist $(TILE)/8_placed.v \
@@ -191,27 +197,41 @@ validate:
 	$(SIGNOFF) validate signoff/mlse_top_freeze.toml
 	$(SIGNOFF) validate signoff/mlse_tile_950.toml
 	$(SIGNOFF) validate signoff/mlse_top_950.toml
+	$(SIGNOFF) validate signoff/mlse_tile_spare.toml
+	$(SIGNOFF) validate signoff/mlse_top_spare.toml
+	$(SIGNOFF) validate signoff/mlse_tile_rehearsal.toml
+	$(SIGNOFF) validate signoff/mlse_top_rehearsal.toml
 
 clean:
 	rm -rf $(TILE) $(TOP_BUILD) $(BUILD)/flow
 -include scripts/checks.mk
+-include tests/tests.mk
 
 # hand-off of both levels: GDS, abstract, a timing view a corner, netlist, parasitics, constraints by mode and drop maps
 HANDOFF := $(BUILD)/handoff
 
-# the hand-off's copies of the GDS carry the commit's time as their stream date, so a rebuild of the same commit
-# hands off the same bytes. The GDS in the results folders keep their own dates. Without git the date is 2000-01-01
-HANDOFF_EPOCH ?= $(or $(shell git log -1 --format=%ct 2>/dev/null),946684800)
+# a level's hand-off GDS carries as its stream date the time of the last commit that changed the level's layout
+# inputs, so that a commit of documents alone hands off the same bytes. The GDS in the results folders keep their own
+# dates. Without git the date is 2000-01-01
+LAYOUT_INPUTS := Makefile tools rtl designs constraints eco flow/common flow/eco scripts/gds_date.py
+layout_epoch = $(or $(shell git log -1 --format=%ct -- $(LAYOUT_INPUTS) $(1) 2>/dev/null),946684800)
+TILE_EPOCH = $(call layout_epoch,flow/mlse_tile)
+TOP_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top)
+FREEZE_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_freeze)
+TILE_950_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_tile_950)
+TOP_950_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_freeze flow/mlse_tile_950 flow/mlse_top_950)
+TILE_SPARE_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_tile_spare)
+TOP_SPARE_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_freeze flow/mlse_tile_spare flow/mlse_top_spare)
 
-# $(1) design, $(2) results folder, $(3) environment of the level, $(4) sign-off folder, $(5) constraints by mode if
-# not the level's own
+# $(1) design, $(2) results folder, $(3) environment of the level, $(4) sign-off folder, $(5) the stream date, $(6)
+# constraints by mode if not the level's own
 define handoff_level
 	@mkdir -p $(HANDOFF)/$(1)
-	python3 scripts/gds_date.py $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds --epoch $(HANDOFF_EPOCH)
+	python3 scripts/gds_date.py $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds --epoch $(5)
 	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	cp $(2)/12_final.v $(HANDOFF)/$(1)/$(1).v
 	cp $(2)/12_final.spef $(HANDOFF)/$(1)/$(1).spef
-	for pair in $(or $(5),func=constraints/$(1).func.sdc shift=constraints/$(1).shift.sdc); do \
+	for pair in $(or $(6),func=constraints/$(1).func.sdc shift=constraints/$(1).shift.sdc); do \
 	  mode=$${pair%%=*}; \
 	  $(3) SDC_FILE=$${pair#*=} SDC_OUT=$(HANDOFF)/$(1)/$(1).$$mode.sdc \
 	    $(PNR_RUN) -log $(HANDOFF)/$(1)/sdc_$$mode.log flow/common/sdc.tcl > /dev/null || exit 1; \
@@ -228,25 +248,30 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 .PHONY: handoff
 handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	rm -f $(HANDOFF)/MANIFEST.txt
-	$(call handoff_level,mlse_tile,$(TILE),$(TILE_ENV),$(BUILD)/signoff_tile)
-	$(call handoff_level,mlse_top,$(TOP_BUILD),$(TOP_ENV),$(BUILD)/signoff_top)
+	$(call handoff_level,mlse_tile,$(TILE),$(TILE_ENV),$(BUILD)/signoff_tile,$(TILE_EPOCH))
+	$(call handoff_level,mlse_top,$(TOP_BUILD),$(TOP_ENV),$(BUILD)/signoff_top,$(TOP_EPOCH))
 	python3 scripts/ir_tiles.py --tile-sources signoff/mlse_tile.power.toml --tile-lef $(HANDOFF)/mlse_tile/mlse_tile.lef \
 	  --top-def $(BUILD)/signoff_top/layout/final.def --tile-signoff $(BUILD)/signoff_tile --top-signoff $(BUILD)/signoff_top \
 	  --csv $(HANDOFF)/ir_tiles.csv
 	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile/report.json $(BUILD)/signoff_top/report.json \
-	  --def mlse_tile=$(TILE)/12_final.def --def mlse_top=$(TOP_BUILD)/12_final.def --stream-date $(HANDOFF_EPOCH)
+	  --def mlse_tile=$(TILE)/12_final.def --def mlse_top=$(TOP_BUILD)/12_final.def \
+	  --stream-date mlse_tile=$(TILE_EPOCH) --stream-date mlse_top=$(TOP_EPOCH)
 
 # every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the
-# hand-offs: release 1.0, the ECO of release 1.1 on its top and the 950 MHz grade. A sign-off of a top takes up to
-# 20 GB, so the tiles' two sign-offs run side by side with the layouts of the tops, and then the three tops' sign-offs
-# one after the other, each beside the checks and hand-off of the one before. The grade's hand-off is built even where
-# its checks fail, and make then fails at the end
+# hand-offs: release 1.0, the ECO of release 1.1 on its top, the 950 MHz grade and the spare levels. A sign-off of a
+# top takes up to 20 GB and one of a tile up to 16 GB, so at most two run side by side, one of them of a top: the
+# tiles' two sign-offs run beside the tops' layouts, the spare tile's beside the grade's top, and then the other tops'
+# sign-offs one after the other, each beside the checks and hand-off of the one before. A hand-off is built even
+# where its checks fail, and make then fails at the end. Last, each released level's routed DEF is compared with
+# the checksum that its release recorded
 .PHONY: signoff signoff-lanes signoff-tile signoff-tile-950 signoff-top-layout signoff-top-950 signoff-grade-checks \
-  signoff-top signoff-top-checks signoff-handoff signoff-freeze signoff-freeze-handoff
+  signoff-top signoff-top-checks signoff-handoff signoff-freeze signoff-freeze-handoff signoff-tile-spare \
+  signoff-top-spare signoff-spare-handoff released-checksums
 signoff:
 	$(MAKE) -j1 tile-gds tile-views
 	$(MAKE) -j3 signoff-lanes
-signoff-lanes: signoff-handoff signoff-freeze-handoff signoff-grade-checks
+	$(MAKE) -j1 released-checksums
+signoff-lanes: signoff-handoff signoff-freeze-handoff signoff-grade-checks signoff-spare-handoff
 
 signoff-tile:
 	$(MAKE) -j1 tile-signoff
@@ -278,15 +303,37 @@ signoff-freeze: signoff-top
 signoff-freeze-handoff: signoff-tile signoff-freeze
 	$(MAKE) -j1 freeze-handoff
 
-# the release bars on the tile and the ECO'd top of release 1.1 and on both levels of the 950 MHz grade, or on both
-# levels of release 1.0, on the layouts that make signoff built and signed off. Nothing may be open
+signoff-tile-spare: signoff-tile signoff-tile-950
+	$(MAKE) -j1 tile-spare-gds tile-spare-views
+	$(MAKE) -j1 tile-spare-signoff
+signoff-top-spare: signoff-freeze signoff-tile-spare
+	$(MAKE) -j1 top-spare-gds top-spare-views
+	$(MAKE) -j1 top-spare-signoff
+signoff-spare-handoff: signoff-top-spare
+	status=0; $(MAKE) -j1 top-spare-checks spare-faults || status=1; $(MAKE) -j1 spare-handoff || status=1; exit $$status
+
+# release 1.0's record holds no checksum of its routed DEF. The one given for it here is that of the DEF that rebuilt
+# byte for byte in the clean builds of releases 1.1 and 1.2, whose records give its first 16 digits
+released-checksums: $(TILE)/12_final.odb $(TOP_BUILD)/12_final.odb $(FREEZE)/12_final.odb $(TILE_950)/12_final.odb \
+  $(TOP_950)/12_final.odb
+	@grep -v '^#' runs/released_defs.sha256 | while read -r sum release file; do \
+	  seen=$$(sha256sum $(BUILD)/$$file | cut -d' ' -f1); \
+	  if [ "$$seen" = "$$sum" ]; then echo "release $$release $$file: equal"; \
+	  else echo "release $$release $$file: $$seen differs from $$sum"; exit 1; fi; \
+	done
+
+# the release bars on the tile and the ECO'd top of release 1.1, on both levels of the 950 MHz grade and on both
+# spare levels, or on both levels of release 1.0, on the layouts that make signoff built and signed off. Nothing may be open
 .PHONY: release release-1.0
 release: $(TILE)/final.gds $(TILE_VIEWS) $(FREEZE)/final.gds $(FREEZE_VIEWS) $(FREEZE_SOURCE)/patched \
-  $(TILE_950)/final.gds $(TILE_950_VIEWS) $(TOP_950)/final.gds grade-vectors
+  $(TILE_950)/final.gds $(TILE_950_VIEWS) $(TOP_950)/final.gds grade-vectors $(TILE_SPARE)/final.gds $(TILE_SPARE_VIEWS) \
+  $(TOP_SPARE)/final.gds
 	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile
 	$(SIGNOFF) run signoff/mlse_top_freeze.toml --release --out $(BUILD)/release_top_freeze
 	$(SIGNOFF) run signoff/mlse_tile_950.toml --release -j $(THREADS) --out $(BUILD)/release_tile_950
 	$(SIGNOFF) run signoff/mlse_top_950.toml --release --out $(BUILD)/release_top_950
+	$(SIGNOFF) run signoff/mlse_tile_spare.toml --release -j $(THREADS) --out $(BUILD)/release_tile_spare
+	$(SIGNOFF) run signoff/mlse_top_spare.toml --release --out $(BUILD)/release_top_spare
 
 release-1.0: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile

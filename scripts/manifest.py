@@ -56,9 +56,9 @@ def level_sources(pairs):
     for pair in pairs:
         name, _, path = pair.partition("=")
         if not name or not path:
-            raise ManifestError(f"--def {pair}: expected LEVEL=PATH")
+            raise ManifestError(f"{pair}: expected LEVEL=VALUE")
         if name in sources:
-            raise ManifestError(f"--def {pair}: {name} given twice")
+            raise ManifestError(f"{pair}: {name} given twice")
         sources[name] = Path(path)
     return sources
 
@@ -69,8 +69,9 @@ def main():
     parser.add_argument("reports", type=Path, nargs="+", help="sign-off report.json of each run the files come from")
     parser.add_argument("--def", dest="defs", metavar="LEVEL=PATH", action="append", required=True,
                         help="the routed DEF that the level's GDS was streamed from, once a level")
-    parser.add_argument("--stream-date", type=int, required=True,
-                        help="the date that scripts/gds_date.py wrote into every GDS, in seconds since 1970 UTC")
+    parser.add_argument("--stream-date", dest="dates", metavar="LEVEL=SECONDS", action="append", required=True,
+                        help="the date that scripts/gds_date.py wrote into the level's GDS, in seconds since 1970 UTC,"
+                             " once a level")
     options = parser.parse_args()
 
     try:
@@ -102,15 +103,18 @@ def main():
             lines.append(f"routed def {name}: {digest(path)} ({path})")
 
         # only the library's date is read back here, scripts/gds_date.py wrote the same into every structure
-        fixed = date_fields(options.stream_date)
+        dates = {name: int(str(value)) for name, value in level_sources(options.dates).items()}
+        if set(dates) != levels:
+            raise ManifestError(f"--stream-date names {', '.join(sorted(dates))},"
+                                f" the GDS are in {', '.join(sorted(levels))}")
         for path in streams:
+            level = path.parent.relative_to(options.folder).as_posix()
+            fixed = date_fields(dates[level])
             found = stream_date(path)
             if found != fixed:
                 raise ManifestError(f"{path}: stream date {date_text(found)}, not the fixed {date_text(fixed)}")
-        commit_time = git("log", "-1", "--format=%ct").strip()
-        origin = "the commit's time" if commit_time == str(options.stream_date) else "not the commit's time"
-        named = ", ".join(path.relative_to(options.folder).as_posix() for path in streams)
-        lines.append(f"stream date {date_text(fixed)}, {origin}, in the BGNLIB and every BGNSTR of {named}")
+            lines.append(f"stream date {date_text(fixed)} in the BGNLIB and every BGNSTR of"
+                         f" {path.relative_to(options.folder).as_posix()}, the last change of the level's layout inputs")
         lines.append("")
         lines.append(f"{'bytes':>12}  {'sha256':<64}  file")
         for path in files:

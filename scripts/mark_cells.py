@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Marks the cells that an ECO added, from the ECO stage's list of changes, on a picture of an area of the layout."""
+"""Marks the cells that an ECO added, from the ECO stage's list of changes, on a picture of an area of the layout.
+A spare stage's list names each spare cell on a line of its own that begins with spare."""
 import argparse
 import subprocess
 import sys
@@ -12,6 +13,10 @@ def added_cells(path):
         for line in handle:
             if line.startswith("cells added"):
                 listing = True
+                continue
+            if line.startswith("spare "):
+                name, master, x, y = line.split()[1:]
+                cells.append((name, master, float(x), float(y)))
                 continue
             if listing and not line.startswith("  "):
                 break

@@ -67,13 +67,14 @@ grade-handoff: $(TILE_950)/final.gds $(TILE_950_VIEWS) $(TOP_950)/final.gds $(TO
 	rm -f $(HANDOFF)/MANIFEST.txt
 	cmp $(TILE)/mlse_tile.lef $(TILE_950)/mlse_tile.lef
 	cmp $(TOP_BUILD)/mlse_top.lef $(TOP_950)/mlse_top.lef
-	$(call handoff_level,mlse_tile,$(TILE_950),$(TILE_950_ENV),$(BUILD)/signoff_tile_950,$(GRADE_SDC_TILE))
-	$(call handoff_level,mlse_top,$(TOP_950),$(TOP_950_ENV),$(BUILD)/signoff_top_950,$(GRADE_SDC_TOP))
+	$(call handoff_level,mlse_tile,$(TILE_950),$(TILE_950_ENV),$(BUILD)/signoff_tile_950,$(TILE_950_EPOCH),$(GRADE_SDC_TILE))
+	$(call handoff_level,mlse_top,$(TOP_950),$(TOP_950_ENV),$(BUILD)/signoff_top_950,$(TOP_950_EPOCH),$(GRADE_SDC_TOP))
 	python3 scripts/ir_tiles.py --tile-sources signoff/mlse_tile.power.toml --tile-lef $(HANDOFF)/mlse_tile/mlse_tile.lef \
 	  --top-def $(BUILD)/signoff_top_950/layout/final.def --tile-signoff $(BUILD)/signoff_tile_950 \
 	  --top-signoff $(BUILD)/signoff_top_950 --csv $(HANDOFF)/ir_tiles.csv
 	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile_950/report.json $(BUILD)/signoff_top_950/report.json \
-	  --def mlse_tile=$(TILE_950)/12_final.def --def mlse_top=$(TOP_950)/12_final.def --stream-date $(HANDOFF_EPOCH)
+	  --def mlse_tile=$(TILE_950)/12_final.def --def mlse_top=$(TOP_950)/12_final.def \
+	  --stream-date mlse_tile=$(TILE_950_EPOCH) --stream-date mlse_top=$(TOP_950_EPOCH)
 
 # the grade's routed top at 0.4 um a pixel, cut to 64 colours to stay small, for the run record
 .PHONY: top-950-image

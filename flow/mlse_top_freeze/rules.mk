@@ -115,13 +115,14 @@ freeze-handoff: $(TILE)/final.gds $(TILE_VIEWS) $(FREEZE)/final.gds $(FREEZE_VIE
 	  python3 scripts/compare_liberty.py $(TOP_BUILD)/mlse_top_$$view.lib $(FREEZE)/mlse_top_$$view.lib \
 	    --tolerance $(VIEW_CHECK_TOLERANCE) --hold-tolerance $(VIEW_CHECK_INPUT_HOLD_TOLERANCE) || exit 1; \
 	done
-	$(call handoff_level,mlse_tile,$(TILE),$(TILE_ENV),$(BUILD)/signoff_tile)
-	$(call handoff_level,mlse_top,$(FREEZE),$(FREEZE_ENV),$(BUILD)/signoff_top_freeze)
+	$(call handoff_level,mlse_tile,$(TILE),$(TILE_ENV),$(BUILD)/signoff_tile,$(TILE_EPOCH))
+	$(call handoff_level,mlse_top,$(FREEZE),$(FREEZE_ENV),$(BUILD)/signoff_top_freeze,$(FREEZE_EPOCH))
 	python3 scripts/ir_tiles.py --tile-sources signoff/mlse_tile.power.toml --tile-lef $(HANDOFF)/mlse_tile/mlse_tile.lef \
 	  --top-def $(BUILD)/signoff_top_freeze/layout/final.def --tile-signoff $(BUILD)/signoff_tile \
 	  --top-signoff $(BUILD)/signoff_top_freeze --csv $(HANDOFF)/ir_tiles.csv
 	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile/report.json $(BUILD)/signoff_top_freeze/report.json \
-	  --def mlse_tile=$(TILE)/12_final.def --def mlse_top=$(FREEZE)/12_final.def --stream-date $(HANDOFF_EPOCH)
+	  --def mlse_tile=$(TILE)/12_final.def --def mlse_top=$(FREEZE)/12_final.def \
+	  --stream-date mlse_tile=$(TILE_EPOCH) --stream-date mlse_top=$(FREEZE_EPOCH)
 
 # the spine around the patch at 0.1 um a pixel, with the added cells marked
 FREEZE_IMAGE_AREA := 135 80 320 115
