@@ -167,8 +167,9 @@ early: tile-early top-early
 
 # landing checks: the specification's lock, the design files and the bench at both levels, on the patched top of
 # release 1.1 and on both levels of the 950 MHz grade at its own period and vectors (the same rtl and bench, so its
-# coverage and mutants are those of the released levels), the tile's flow through placement, its equivalence with the rtl, and the early sign-off of the placed
-# tile and the top's netlist
+# coverage and mutants are those of the released levels), the aimed FREEZE window ends at both periods, the lock and
+# design files of the spare levels (the same rtl and bench again), the tile's flow through placement, its
+# equivalence with the rtl, and the early sign-off of the placed tile and the top's netlist
 .PHONY: ci
 # coverage and mutants are judged at both levels, mutants drawn over each level's own modules. The top's constraints are
 # checked on its netlist with the tile as a bare black box, since the tile's views come from its routed layout
@@ -183,6 +184,7 @@ ci: tools-check
 	$(SIGNOFF) run signoff/mlse_tile_950.toml --only lock,design,bench --out $(BUILD)/ci/mlse_tile_950
 	$(MAKE) grade-vectors
 	$(SIGNOFF) run signoff/mlse_top_950.toml --only lock,design,bench --out $(BUILD)/ci/mlse_top_950
+	$(MAKE) freeze-windows
 	$(SIGNOFF) run signoff/mlse_tile_spare.toml --only lock,design --out $(BUILD)/ci/mlse_tile_spare
 	$(SIGNOFF) run signoff/mlse_top_spare.toml --only lock,design --out $(BUILD)/ci/mlse_top_spare
 	$(MAKE) tile-place tile-equiv tile-early

@@ -7,9 +7,9 @@ source flow/common/spare.tcl
 read_corner_libraries
 read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
-set net [$block findNet spare_00_tie0]
+set net [$block findNet spare_00_low0]
 if {$net eq "NULL"} {
-  error "the layout has no tie net spare_00_tie0"
+  error "the layout has no tie net spare_00_low0"
 }
 set flop [odb::dbInst_create $block [find_master SDFHx1_ASAP7_75t_L] unclocked_probe]
 foreach pin {CLK D SI SE} {

@@ -37,7 +37,8 @@ proc find_master {name} {
 }
 
 # one group at a centre in um: its spares and ties stacked on the centre for the legaliser to spread. The flip-flops
-# take the first tie and the gates the second, so that a fix that frees a flip-flop's clock pin leaves the gates tied
+# take the first tie and the gates the second, so that a fix that frees a flip-flop's clock pin leaves the gates tied.
+# A tie's net is named apart from the cell, since a netlist may not give a net and a cell one name
 proc add_spare_group {index centre kinds tie ties} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -47,7 +48,7 @@ proc add_spare_group {index centre kinds tie ties} {
   set cells {}
   for {set number 0} {$number < $ties} {incr number} {
     set inst [odb::dbInst_create $block [find_master $tie] ${group}_tie$number]
-    set net [odb::dbNet_create $block ${group}_tie$number]
+    set net [odb::dbNet_create $block ${group}_low$number]
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
