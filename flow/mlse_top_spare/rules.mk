@@ -55,7 +55,7 @@ top-spare-checks: $(TOP_SPARE)/12_final.odb $(TOP_SPARE_VIEWS) $(TILE_SPARE)/12_
 	$(MAKE) -j1 tile-spare-checks
 	$(MAKE) -j1 -k scan-shift-top flat-timing view-check TOP_BUILD=$(TOP_SPARE) TILE_NETLIST=$(TILE_SPARE)/12_final.v \
 	  TILE_SPEF=$(TILE_SPARE)/12_final.spef TILE_VIEW_DIR=$(TILE_SPARE) CHECKS=$(SPARE_CHECKS) TOP_CHAINS=$(FREEZE)/scan_chains.tsv
-	$(MAKE) -j1 tile-spare-arrivals top-spare-arrivals
+	$(MAKE) -j1 tile-spare-arrivals top-spare-arrivals spare-leakage
 
 # clock arrival at every register of the ECO'd top of release 1.1 against the spare top, at SS and FF, one corner a
 # session, each with its own tile's view
@@ -110,3 +110,13 @@ spare-images: $(TILE_SPARE)/12_final.odb $(TOP_SPARE)/12_final.odb
 	  $(TILE_SPARE)/12_final_marked.png --area 0 0 127.008 86.4 --resolution 0.25
 	python3 scripts/mark_cells.py $(TOP_SPARE)/reports/11_spare_changes.txt $(TOP_SPARE)/12_final.png \
 	  $(TOP_SPARE)/12_final_marked.png --area 0 0 541.384 193.59 --resolution 0.4
+
+# leakage of the spares and ties of both levels at TT, beside the sign-off's power of the whole level
+.PHONY: spare-leakage
+spare-leakage: $(TILE_SPARE)/12_final.odb $(TOP_SPARE)/12_final.odb
+	@mkdir -p $(SPARE_CHECKS)
+	$(TILE_SPARE_ENV) LIB_FILES="$(call corner_libs,TT)" LEAKAGE_DB=$(TILE_SPARE)/12_final.odb \
+	  $(PNR_RUN) -log $(SPARE_CHECKS)/leakage_tile.log scripts/spare_leakage.tcl > /dev/null
+	$(TOP_SPARE_ENV) LIB_FILES="$(call corner_libs,TT) $(TILE_SPARE)/mlse_tile_typical.lib" LEAKAGE_DB=$(TOP_SPARE)/12_final.odb \
+	  $(PNR_RUN) -log $(SPARE_CHECKS)/leakage_top.log scripts/spare_leakage.tcl > /dev/null
+	@grep -h "leakage of" $(SPARE_CHECKS)/leakage_tile.log $(SPARE_CHECKS)/leakage_top.log
