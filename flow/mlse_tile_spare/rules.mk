@@ -45,14 +45,17 @@ tile-spare-checks: $(TILE_SPARE)/12_final.odb
 	python3 scripts/check_spares.py tile $(TILE_SPARE)/12_final.def --lef $(LEF_FILES) --config flow/mlse_tile_spare/config.tcl
 	$(MAKE) -j1 scan-shift-tile TILE_NETLIST=$(TILE_SPARE)/12_final.v CHECKS=$(SPARE_CHECKS)
 
-# clock arrival at every register of the released tile against the spare tile, at SS and FF, one corner a session
-SPARE_ARRIVAL_TOLERANCE := 1
+# clock arrival at every register of the released tile against the spare tile, at SS and FF, one corner a session.
+# The tree's wiring is held, but the nets routed beside it couple to it anew, so arrivals may move by a few ps, as
+# they did in the ECO of release 1.1. Hold at FF is then judged by the sign-off and by flat timing
+SPARE_ARRIVAL_TOLERANCE := 5
 .PHONY: tile-spare-arrivals
 tile-spare-arrivals: $(TILE_SPARE)/12_final.odb $(TILE)/12_final.odb
 	@mkdir -p $(SPARE_CHECKS)
 	for corner in SS FF; do \
+	  libraries="$(call corner_libs,SS)"; [ $$corner = FF ] && libraries="$(call corner_libs,FF)"; \
 	  for level in $(TILE) $(TILE_SPARE); do \
-	    $(TILE_SPARE_ENV) LIB_FILES="$(call corner_libs,$$corner)" ARRIVAL_DB=$$level/12_final.odb \
+	    $(TILE_SPARE_ENV) LIB_FILES="$$libraries" ARRIVAL_DB=$$level/12_final.odb \
 	      ARRIVAL_SPEF=$$level/12_final.spef ARRIVAL_CLOCKS=clk ARRIVAL_FILE=$(SPARE_CHECKS)/arrivals_$$(basename $$level)_$$corner.tsv \
 	      $(PNR_RUN) -log $(SPARE_CHECKS)/arrivals_$$(basename $$level)_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
 	  done; \

@@ -63,10 +63,11 @@ top-spare-checks: $(TOP_SPARE)/12_final.odb $(TOP_SPARE_VIEWS) $(TILE_SPARE)/12_
 top-spare-arrivals: $(TOP_SPARE)/12_final.odb $(FREEZE)/12_final.odb
 	@mkdir -p $(SPARE_CHECKS)
 	for corner in SS FF; do \
+	  libraries="$(call corner_libs,SS)"; view=slow; \
+	  [ $$corner = FF ] && libraries="$(call corner_libs,FF)" && view=fast; \
 	  for level in $(FREEZE) $(TOP_SPARE); do \
 	    tile=$(TILE); [ $$level = $(TOP_SPARE) ] && tile=$(TILE_SPARE); \
-	    view=slow; [ $$corner = FF ] && view=fast; \
-	    $(TOP_SPARE_ENV) LIB_FILES="$(call corner_libs,$$corner) $$tile/mlse_tile_$$view.lib" ARRIVAL_DB=$$level/12_final.odb \
+	    $(TOP_SPARE_ENV) LIB_FILES="$$libraries $$tile/mlse_tile_$$view.lib" ARRIVAL_DB=$$level/12_final.odb \
 	      ARRIVAL_SPEF=$$level/12_final.spef ARRIVAL_FILE=$(SPARE_CHECKS)/arrivals_$$(basename $$level)_$$corner.tsv \
 	      $(PNR_RUN) -log $(SPARE_CHECKS)/arrivals_$$(basename $$level)_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
 	  done; \
