@@ -53,15 +53,7 @@ if [ "$(grep -c 'buf #0.02' "$work/cells_L.v")" -eq 0 ]; then
   exit 1
 fi
 
-# decap cells have no signal pin and the kit has no model of them, so they are left out of the simulated copies
-copies=""
-for netlist in $netlists; do
-  copy=$work/$(basename "$netlist" .v)_$(echo "$netlist" | cksum | cut -d' ' -f1).v
-  grep -v '^ *DECAPx[0-9]*_ASAP7_75t_[A-Z]* [^ ]* ();$' "$netlist" > "$copy"
-  copies="$copies $copy"
-done
-
-printf '%s\n' $copies tests/scan_shift_tb.sv > "$work/files.f"
+printf '%s\n' $netlists tests/scan_shift_tb.sv > "$work/files.f"
 log=$work/scan_shift.log
 status=0
 timeout "${SCAN_SHIFT_TIMEOUT:-600}" poppy sim -f "$work/files.f" -v "$work/cells_L.v" -v "$work/cells_SL.v" \
