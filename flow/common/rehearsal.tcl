@@ -44,7 +44,7 @@ route_beside_held $changed $held 13_rehearsal 1 [list $clock $enable]
 
 set results $::env(RESULTS_DIR)
 save_stage 12_final
-write_verilog -remove_cells [concat $tap_master $filler_cells] $results/12_final.v
+write_verilog -remove_cells [concat $tap_master $filler_cells $decap_cells] $results/12_final.v
 extract_spef $results/12_final.spef
 read_corner_spef $results/12_final.spef
 report_stage 13_rehearsal

@@ -408,7 +408,7 @@ proc route_beside_held {nets held stage rounds {wired {}}} {
 }
 
 # fill with decap first where it fits, then plain fillers, and the final stage's database, netlist and parasitics.
-# Decap cells hold devices, so they stay in the netlist
+# The netlist leaves out the taps, fillers and decap cells, which have no signal pin and no timing model
 proc fill_and_extract {stage decaps fillers} {
   set results $::env(RESULTS_DIR)
   filler_placement [concat $decaps $fillers]
@@ -417,7 +417,7 @@ proc fill_and_extract {stage decaps fillers} {
   check_supplies
   check_macros
   save_stage $stage
-  write_verilog -remove_cells [concat $::tap_master $fillers] $results/$stage.v
+  write_verilog -remove_cells [concat $::tap_master $fillers $decaps] $results/$stage.v
   extract_spef $results/$stage.spef
   read_corner_spef $results/$stage.spef
 }
