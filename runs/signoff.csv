@@ -27,6 +27,20 @@ mlse_tile_950,setup_slack_ns,0.011807
 mlse_tile_950,synth_cells,31392
 mlse_tile_950,timed_endpoints,34372
 mlse_tile_950,wire_length_um,239429
+mlse_tile_spare,bench_decided_symbols_per_cycle,25.6
+mlse_tile_spare,bench_txb_latency_cycles,6
+mlse_tile_spare,cell_area_um2,5432.03
+mlse_tile_spare,core_area_um2,10517.2
+mlse_tile_spare,die_area_um2,10973.5
+mlse_tile_spare,excepted_endpoints,0
+mlse_tile_spare,exceptions,3
+mlse_tile_spare,hold_slack_ns,0.000626
+mlse_tile_spare,period_ns,1.176
+mlse_tile_spare,power_mw,17.6497
+mlse_tile_spare,setup_slack_ns,0.042818
+mlse_tile_spare,synth_cells,31392
+mlse_tile_spare,timed_endpoints,34372
+mlse_tile_spare,wire_length_um,239070
 mlse_top,bench_decided_symbols_per_cycle,25.6
 mlse_top,bench_txb_latency_cycles,6
 mlse_top,cell_area_um2,3410.5
@@ -72,3 +86,18 @@ mlse_top_freeze,setup_slack_ns,0.113901
 mlse_top_freeze,synth_cells,13527
 mlse_top_freeze,timed_endpoints,37842
 mlse_top_freeze,wire_length_um,442443
+mlse_top_spare,bench_decided_symbols_per_cycle,25.6
+mlse_top_spare,bench_txb_latency_cycles,6
+mlse_top_spare,cell_area_um2,3425.19
+mlse_top_spare,core_area_um2,104403
+mlse_top_spare,die_area_um2,104807
+mlse_top_spare,excepted_endpoints,1052
+mlse_top_spare,exceptions,10
+mlse_top_spare,hold_slack_ns,0.004514
+mlse_top_spare,max_delays_ns,1.176
+mlse_top_spare,period_ns,1.176
+mlse_top_spare,power_mw,157.934
+mlse_top_spare,setup_slack_ns,0.113873
+mlse_top_spare,synth_cells,13527
+mlse_top_spare,timed_endpoints,37842
+mlse_top_spare,wire_length_um,442916
