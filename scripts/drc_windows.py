@@ -15,14 +15,16 @@ def window_boxes(folder):
     boxes = []
     for path in sorted(glob.glob(os.path.join(folder, "window*.gds"))):
         # a clip keeps whole shapes that cross its edge, such as the rails, so the window is the overlap of the
-        # extents of every layer that holds many shapes
+        # extents of the layers that hold many shapes: at least a tenth of the densest layer's count. A layer with
+        # a few hundred shapes in one corner of a window at the die's edge would leave no overlap
         layout = db.Layout()
         layout.read(path)
         cell = layout.top_cell()
+        regions = [db.Region(cell.begin_shapes_rec(layer)) for layer in layout.layer_indexes()]
+        densest = max((region.count() for region in regions), default=0)
         box = None
-        for layer in layout.layer_indexes():
-            region = db.Region(cell.begin_shapes_rec(layer))
-            if region.count() < 100:
+        for region in regions:
+            if region.count() < max(100, densest / 10):
                 continue
             extent = region.bbox().to_dtype(layout.dbu)
             box = extent if box is None else box & extent
