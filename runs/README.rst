@@ -51,6 +51,14 @@ tile-20  mlse_tile  5f737f0     speed ECO    -11.5       -158.1    not kept   no
 top-21   mlse_top   1.1 patch   speed ECO    0 (+13.6)   0         0 (+6.6)   not kept  not kept  not kept    The 950 MHz speed grade
 top-22   mlse_top   1.1 patch   not run                                                                       The 950 MHz speed grade
 top-23   mlse_top   1.1 patch   speed ECO    0 (+13.6)   0         0 (+6.7)   0         0         3,458       The 950 MHz speed grade
+tile-21  mlse_tile  5f737f0     spare ECO    0 (+27.5)   0         0 (+1.8)   0         0         5,467.4     Spare cells
+tile-22  mlse_tile  5f737f0     spare ECO    0 (+29.5)   0         0 (+1.5)   0         0         5,468.5     Spare cells
+tile-23  mlse_tile  5f737f0     spare ECO    0 (+29.5)   0         0 (+1.5)   0         0         5,468.5     Spare cells
+tile-24  mlse_tile  5f737f0     metal ECO    0 (+29.5)   0         0 (+1.5)   0         0         5,468.5     Spare cells
+top-24   mlse_top   1.1 patch   spare ECO    0 (+98.1)   0         0 (+6.6)   0         0         3,525.8     Spare cells
+top-25   mlse_top   1.1 patch   spare ECO    not kept    not kept  not kept   0         2         3,525.8     Spare cells
+top-26   mlse_top   1.1 patch   spare ECO    0 (+97.1)   0         0 (+6.6)   0         0         3,525.8     Spare cells
+top-27   mlse_top   1.1 patch   metal ECO    0 (+97.1)   0         0 (+6.6)   0         0         3,525.8     Spare cells
 =======  =========  ==========  ===========  ==========  ========  =========  ========  ========  ==========  ======================
 
 The area of a synthesis run is the netlist's cell area. That of a placed run includes the tap cells. The top's area is its own logic, with the tiles as black boxes. Run tile-0 was made on an uncommitted version of the RTL at five engines a tile, and is kept only for its cell count. Run tile-1 had the transmit-bus pins on M4 and M6 and tile-2 on M4 alone. Runs top-1 and top-2 are the top's flow on the views of tile-1 and tile-2, stopped at the floorplan and at scan stitching. Runs top-3 to top-10 are the top's flow through placement on the views of tile-2, and their overflow is the global route's total over capacity on all layers.
@@ -72,3 +80,5 @@ Runs tile-11 to tile-20 and top-21 to top-23 are the speed grade of 950 MHz, tim
 The release runs of commit 48ab3c2 (``make release``, the sign-off command with the release bars at both levels on the databases of tile-10 and top-19) are recorded in Release 1.0, beside the hand-off's manifest (``release_manifest.txt``).
 
 Runs tile-19 and top-23 were built again by one ``make signoff`` from an empty build folder on a clean clone of commit 4198d20, with the same DEF sha256 as their working builds, and the release runs of that commit (the sign-off command with the release bars on both levels of the grade) are recorded in Release 1.2, beside the grade's hand-off manifest (``release_1.2_manifest.txt``).
+
+Runs tile-21 to tile-24 and top-24 to top-27 are the spare cells of release 1.3: ECOs on the routed databases of tile-10 and top-20, on their RTL, synthesis and pins. Their figures are those of the flow's own timing on extracted wires after the last routing round, their overflow is that of the incremental global route, and their DRC count is the router's (top-25 ended with two markers). The area is the routed level's cell area without fill, the top's being its own cells. Tile-24 and top-27 are the rehearsals of a metal-only change on copies of tile-23 and top-26, which use spares that are already placed, so their area is that of the level they copy. Tile-23 and top-26 were built again, with the same DEF sha256 (``9d64d47b...`` and ``6cd2f2bc...``), by a ``make signoff`` from an empty build folder on the tree of commit c779c93 and by one on a clean clone of commit e0755c1, and the release runs of that commit (the sign-off command with the release bars on both spare levels) are recorded in Release 1.3, beside the hand-off's manifest (``release_1.3_manifest.txt``).
