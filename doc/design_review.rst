@@ -200,3 +200,49 @@ The plan of the 950 MHz speed grade (the specification, section Speed grade of 9
      - The lock holds the patch with the RTL and both benches.
      - ``signoff lock`` in every grade run
      - runs tile-19 and top-23: the lock check passes
+
+Release 1.3 plan review
+-----------------------
+
+The plan of the spare cells (the floorplan chapter, section Spare cells, and the specification, section Spare cells of release 1.3) was reviewed against the requirements, the plan, the project's flow, checks and run records, and the sign-off command's help on the ``[frozen]`` table, ECOs and spares, with the five findings below. Each was taken into the plan before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S-1
+     - The spare flip-flops are the level's scan flip-flop (``SDFHx1``) and stand on no chain, and the floorplan and chain check reports every scan flip-flop that no chain reaches, so both routed spare levels would fail it. Plain flip-flops as spares would pass it, but the first fix that used one would break full scan.
+     - high
+     - Every spare is named ``spare_``. The chain check leaves out exactly the unchained flip-flops with that prefix and prints their count, and a fix that uses one stitches it into a chain by metal on its neighbours' clock leaf. The chains have room (at most 276 of 300).
+     - the chain check on both routed spare levels (``make tile-spare-checks``, ``top-spare-checks``); ``make spare-faults``, in which a spare flip-flop renamed without the prefix fails the check; the rehearsal, which stitches a spare flip-flop into a chain at each level
+     - closed: both routed spare levels pass the chain check, which left out 36 and 90 spare flip-flops; the renamed spare fails it in ``make spare-faults``; both rehearsals stitched a spare flip-flop into a chain (the run record Spare cells)
+   * - S-2
+     - The released final stages stop on any unconstrained endpoint or unclocked register, and a spare flip-flop with its clock on a tie is one, so the final stage of both spare levels would stop and ``make signoff`` would never reach sign-off.
+     - high
+     - The spare levels' own final stage excuses exactly the pins of ``spare_`` cells whose nets come from a spare tie cell, prints their count and fails on any other line. The released stages and their shared procedures are as they were.
+     - the final stage of both spare levels, with the count of excused pins in its log; ``make spare-faults``, which adds a flip-flop that is no spare on a tie net and must see the check fail
+     - closed: the final stages excused 36 and 90 spare pins and no other line; the probe's unclocked flip-flop fails the check in ``make spare-faults``
+   * - S-3
+     - The released tile meets hold at FF by 0.6 ps at 51.995% utilisation. The router moves neighbouring and clock wires when it routes new nets (release 1.1's ECO moved about 600 untouched nets and clock arrivals by up to 2.2 ps at FF), and downsizing chosen by setup slack alone can take hold from fast paths.
+     - high
+     - Recovery never resizes delay cells, port cells, the clock tree or the scan-enable and reset trees, and keeps on every cell that it resizes and on that cell's drivers at least 20 ps of hold at FF (or the driver's hold as it was) and a slew under 200 ps. The clock nets and the input ports' nets are held as fixed wiring while the new nets are routed, and the stage compares their wiring with the released DEF. Every register's clock arrival is compared with the released level's at SS and FF, and the final stage fails under a stated margin of hold at FF.
+     - the tile's sign-off hold at FF; the wiring comparison in both spare stages; ``make tile-spare-arrivals`` and ``top-spare-arrivals``
+     - closed: tile hold at FF +0.6 ps in sign-off (+1.5 ps in the flow), no held net changed at either level, arrivals within 4.66 ps (SS) and 2.90 ps (FF) of tile-10 and within 1.49 and 0.86 ps of top-20
+   * - S-4
+     - ``make signoff`` must rebuild every level and run the sign-off on it. Signing off only the newest levels and comparing the older routed DEFs by checksum would drop the drop maps and per-tile drop of releases 1.0 and 1.1, which their hand-offs read from the sign-off reports, and a checksum does not see a change that sign-off reads but the layout does not, such as a power source file or a bench.
+     - medium
+     - ``make signoff`` signs off every configuration of every release, the spare levels included, and also compares each released level's routed DEF with the checksum that its release recorded. Its lanes run at most two sign-offs side by side, one of them of a top.
+     - the clean ``make signoff`` of the release commit, with its time
+     - closed: the clean ``make signoff`` of commit e0755c1 signed off all seven configurations, ran every own check and the four hand-offs, and found the five released routed DEFs equal to their checksums, in 107 minutes with at most two sign-offs side by side (the record Release 1.3)
+   * - S-5
+     - Routing, equivalence and ``[frozen]`` base layers do not show that a metal change passes the decks. A tile routed with no router violation once failed DRC at an M1 jog, and the DRC deck draws a sample of windows, which may miss the few nets that a change edits.
+     - medium
+     - The rehearsal of a metal-only change runs the DRC and LVS groups on its own GDS beside routing, equivalence, timing and the ``[frozen]`` base layers, and its record says whether the edited nets fell in a drawn window.
+     - ``make tile-rehearsal-signoff`` and ``top-rehearsal-signoff``
+     - closed: both rehearsals passed the 13 checks of the frozen, routing, equivalence, timing, DRC and LVS groups, with 0 changes of base layers, pins, pin order and outline, and every edited net has wire in a drawn DRC window (9 of 9 at each level; the top's in three draws)

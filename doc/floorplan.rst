@@ -217,7 +217,42 @@ keep-outs              no cell in a placement blockage, over a tile or in a chan
 pin sides              as in the pin table for the top; for the tile ``txb_in`` west, ``txb_out`` east, others north
 orientation            ``u_tile0`` to ``u_tile3`` R0 in the south row, ``u_tile4`` to ``u_tile7`` MX in the north row
 channels               at most 10 um
-scan chains            40 in the tile and 20 of the top's own, each of at most 300 flip-flops, every scan flip-flop on one
+scan chains            40 in the tile and 20 of the top's own, each of at most 300 flip-flops, every scan flip-flop on one but the unused spares, whose count is printed
 routing layers         signals up to M6 in the tile and M7 in the top, M8 and M9 only for supply nets
 SLVT                   at most 28% of the cells of each level, taps and fill excluded
 =====================  =====================================================================================
+
+Spare cells
+-----------
+
+The spare levels of release 1.3 carry groups of spare cells, so that a later fix of either level can be made in the metal layers alone. Each group stands on free sites of the released layout with two tie cells of its own (``TIELOx1``). The first tie holds every input of the group's flip-flops, clock included, and the second every input of its gates, so a fix that frees a flip-flop's clock leaves the gates tied. Outputs are open. Every spare and tie instance is named ``spare_NN_K`` or ``spare_NN_tieJ`` for group ``NN`` (the tie's net ``spare_NN_lowJ``), is kept from repair and sizing, and is on no scan chain. The spare levels' lists of spare cells (instance, kind, place and tie net) are part of the hand-off of release 1.3.
+
+Kinds
+~~~~~
+
+The kinds follow the cells that each level's logic uses most, in the sizes and threshold voltage that the flow places there (LVT, and the weakest drive that the flow allows). A fix most often adds or changes a register, an inversion, a gate on an enable or a select, or a bit of arithmetic.
+
+=============  ====  ====  ==================================================================================
+Kind           Tile  Top   Reason
+=============  ====  ====  ==================================================================================
+``SDFHx1``     36    90    the level's scan flip-flop (6,376 in the tile, 5,035 in the top), so a fix can add a register and stitch it into a chain
+``NAND2x1``    18    54    general logic, and with ``NOR2x1`` any function of two inputs
+``NOR2x1``     18    54    general logic
+``INVx1``      36    108   inversions and inverter pairs, the most used cell of both levels
+``AOI22x1``    18    36    AND-OR selects, which stand in for the multiplexers that the tile builds from ``AO32``, ``AO221`` and ``OA332``
+``OAI22x1``    18    36    OR-AND selects and enables
+``XOR2x2``     18    36    the engines' metric and correlation arithmetic (``FAx1``, ``XNOR2``, ``XOR2``)
+``BUFx2``      18    36    a repeater for a fix that lengthens a wire, the top's most used buffer (3,247)
+``TIELOx1``    36    36    two ties a group
+total          216   486
+=============  ====  ====  ==================================================================================
+
+A tile group holds two flip-flops, one of each gate, two inverters and a buffer (1.604 um2 with its ties), and a top group five flip-flops, three NAND2 and NOR2, six inverters, two of each other gate and two buffers (3.747 um2). The tile's spares and ties take 28.87 um2, 0.53% of its released cell area of 5,468 um2, and the top's 67.45 um2, 1.95% of its own 3,458 um2.
+
+Spread
+~~~~~~
+
+Every standard cell of the tile must have a group within 30 um (Manhattan distance from the cell's centre to the centre of the group's cells), and every cell of the top's own logic within 40 um. The groups stand at the centres of a grid of equal cells over each area, and a grid of ``c`` columns and ``r`` rows over a ``w`` by ``h`` area puts every point within ``w/(2c) + h/(2r)`` of a centre. The flow takes the grid with the fewest cells whose bound is at most the reach less a margin of 3.9 um in the tile and 4 um in the top, since the legaliser spreads a group over the nearest free sites. That gives 6 by 3 groups over the tile's core (24.4 um), and over the top one column of four groups in each edge column and a row of ten along the spine, where all of the top's own cells stand. In the tile's densest rows a group's cells take the nearest free sites, which may lie a few rows away.
+
+The spares go into the free sites of the released routed layouts. No released cell moves. The tile fills 52% of its core with its released cells, so the area of its spares and ties and an allowance of 0.4 um2 for hold repair is freed first by smaller drives of cells with setup slack to spare (the run record Spare cells). The top's own cells fill a small share of the spine and edge columns, so its spares cost no recovery.
+

@@ -252,6 +252,15 @@ both levels flat, hold at SS and FF             +11.4 ps and +2.1 ps            
 
 The grade's clock tree is that of release 1.1, so its views give the same latencies as the table in Clocks within 1.1 ps (``clk`` mean of registers 325.5, 251.8 and 209.5 ps, max arc 354.3, 277.0 and 234.5 ps at SS, TT and FF). The power at the peak workload is 179.85 mW at TT, of which 161.20 mW is in the eight tiles (run top-23), so each rail carries 256.9 mA at 0.7 V. The worst tile drops 1.75% (``u_tile2``, VSS) at 1.25 times that power, and each level at the workload's power stays in its share (tile 0.46%, top 0.98%). The grade's views agree with flat timing within 3.3 ps for every port group at SS, TT and FF, and input hold of ``smp_*`` within 5.7 ps (``make top-950-checks``).
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 hands off the 850 MHz block with spare cells at both levels under ``build/handoff_1.3`` (``make spare-handoff``), with the same files as the other hand-offs and a list of the spares of each level (``spares.tsv``: instance, kind, place in um from the level's south-west corner, orientation and tie net). It takes the place of release 1.1 without a change to the chip's floorplan: both abstracts equal release 1.0's byte for byte, and the function, constraints and port budgets are those of release 1.1. The floorplan chapter, section Spare cells, gives the kinds and the spread of the groups.
+
+A fix in the metal layers alone reconnects spares of the group nearest to the logic that it changes. ``flow/common/metal_eco.tcl`` holds the steps that such a fix takes on the routed database of a spare level: a spare's input leaves its tie net for a net of the design (``take_from_tie``), an inverter pair goes into a net (``insert_inverter_pair``), and a spare flip-flop goes into the nearest scan chain on its neighbour's clock leaf and scan enable (``stitch_spare_flop``). A spare that a fix uses is no longer kept from sizing. The nets that the fix touches are then routed with every other clock net and input port's net held as fixed wiring and no cell moved, and the nets that only gain a pin keep their wires (``route_beside_held`` in ``flow/common/spare.tcl``). The rehearsal stage of each level (``flow/common/rehearsal.tcl``, ``make tile-rehearsal`` and ``top-rehearsal``) is such a fix, function-preserving, and its sign-off configuration holds the result to the spare level's base layers in a ``[frozen]`` table. A later fix is written the same way, and its sign-off uses the same table.
+
+A fix that stitches a spare flip-flop into a chain lengthens that chain by one (at most 166 in the tile and 276 in the top, against 300) and inverts its output once more, since the scan flip-flop has only QN. The chain description that the tester uses must follow.
+
 Known limitations
 -----------------
 

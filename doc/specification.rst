@@ -96,6 +96,13 @@ Ports                                          Input delay      Output delay    
 
 Flat timing of the released layouts of both levels at 1,052 ps (tile-10 with the ECO'd top-20) finds every spine path between a register of the top and one of a tile with over 600 ps to spare at SS, so the shares need no change there. The grade is the same RTL and synthesis as releases 1.0 and 1.1, and its layouts are speed ECOs on their routed databases (the run record The 950 MHz speed grade).
 
+Spare cells of release 1.3
+--------------------------
+
+Release 1.3 is the block of release 1.1 (FREEZE included) at 850 MHz with spare cells at both levels, so that a later fix can be made in the metal layers alone. The function, the clock of 1,176 ps and every figure of the requirements are those of release 1.1, and the 950 MHz grade stays as released in 1.2. The spares are cells of the layout and not of the RTL: their inputs are tied low, their outputs are open, they are on no scan chain, and equivalence and the benches do not see them. Both spare levels are ECOs on the released routed databases (the tile of release 1.0 and the ECO'd top of release 1.1), in the released outline and on the released pins, so both abstracts equal release 1.0's, and the spare top places the spare tile. Every spare and tie instance is named with the prefix ``spare_``.
+
+The floorplan chapter gives the kinds, counts and spread of the spares (section Spare cells), and the integration notes the way a metal-only change uses them. The tile keeps its 52% utilisation with the spares counted, and pays for them with smaller drives off its critical paths. Decap fills the free sites where plain filler stood before. The requirements bound only the static drop, which decap does not change.
+
 RTL freeze
 ----------
 
