@@ -203,7 +203,7 @@ In the tile the clock leaf and the scan enable only gained a branch to the spare
 What failed or went unchecked
 -----------------------------
 
-* The bad copies of ``make spare-faults`` are made of the spare tile only. The spare check and the chain check are the same scripts at both levels, and ``tests/spare_faults.sh`` takes a top, but no bad copy of the spare top was checked.
+* ``make spare-faults``, which ``make signoff`` runs, makes its bad copies of the spare tile only. ``make spare-faults-top`` makes the same six of the routed spare top, and each failed its check for the fault it was made with (a spare output joined, a spare input moved, a group removed with 2,058 reach faults, a kind missing, a renamed spare flip-flop and a cut chain found off the chains); it runs by hand after release 1.3 and is not part of ``make signoff``.
 * The decap cells have no Liberty model in the kit, so the sign-off's power leaves their leakage out, and the netlists of both spare levels leave them out.
 * The clock arrival check's tolerance of 5 ps was set after the first comparison of the tile read 4.7 ps at SS. The hold that the later clocks cost is in the sign-off's figures.
 * The spare top's static drop at the workload rose from 0.878% to 0.931%. Its cause was not looked into; the drop of every tile at 1.25 times power fell from 1.55% to 1.53%.

@@ -37,7 +37,7 @@ The block's 157.93 mW are 90.40 mW internal, 66.93 mW switching and 0.606 mW lea
 Closed: the spares and their check at both levels (S-1, S-2), the tile's recovery within 52% and hold at FF with the clock and input ports' wiring held (S-3), SIGNOFF PASS of both spare levels with their `[frozen]` tables and goals, every own check on the spare levels, the rehearsal of a metal-only change at both levels (S-5), the decap fill, the hand-off under `build/handoff_1.3` with a spare list per level, built twice with the same bytes, `make signoff` over every level of every release with the released routed DEFs compared with their checksums (S-4), releases 1.0, 1.1 and 1.2 rebuilt byte for byte, release 1.3 with the release bars passed on both spare levels, the kept FREEZE window check (`make freeze-windows`), and the hand-off GDS's stream date from each level's layout inputs.
 
 Open, and weaknesses of release 1.3:
-- The bad copies of `make spare-faults` are made of the spare tile only; the spare and chain checks are the same scripts at the top, which passed on its good layout only.
+- `make spare-faults`, which `make signoff` runs, makes its bad copies of the spare tile only. Those of the spare top (`make spare-faults-top`, added after release 1.3) each fail their check, but `make signoff` does not run them.
 - The spare tile's registers are clocked up to 4.66 ps later at SS than in release 1.0 (the tree's wiring is as released, so the change comes from the new routes beside it), against an arrival tolerance of 5 ps that was set after the first comparison read 4.7 ps. Its hold at SS fell from +11.9 to +9.7 ps, and at FF it is +0.6 ps, as released.
 - The decap cells have no Liberty model in the kit: the sign-off's power leaves their leakage out, and the spare levels' netlists leave them out.
 - In the top's rehearsal the router rerouted part of the clock leaf that it was asked to keep; its arrivals were not compared with the spare top's. The rehearsals' chains, one flip-flop longer, were not shifted in simulation.
