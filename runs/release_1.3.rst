@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 of Ophiolite-MLSE is commit e0755c1. It puts spare cells into both levels of the 850 MHz block (the run record Spare cells): the spare tile as an ECO on the routed tile of release 1.0 and the spare top as an ECO on the ECO'd top of release 1.1, signed off at 1.176 ns by ``signoff/mlse_tile_spare.toml`` and ``signoff/mlse_top_spare.toml``. The RTL, the release 1.1 patch, the benches and the layout scripts of releases 1.0 to 1.2 are unchanged. The commits after e0755c1 change documents, records and ``scripts/drc_windows.py``, which no build step reads.
+Release 1.3 of Ophiolite-MLSE is commit e0755c1. It puts spare cells into both levels of the 850 MHz block (the run record Spare cells): the spare tile as an ECO on the routed tile of release 1.0 and the spare top as an ECO on the ECO'd top of release 1.1, signed off at 1.176 ns by ``signoff/mlse_tile_spare.toml`` and ``signoff/mlse_top_spare.toml``. The RTL, the release 1.1 patch, the benches and the layout scripts of releases 1.0 to 1.2 are unchanged. The commits after e0755c1 change documents, records, ``scripts/drc_windows.py``, which no build step reads, and the test rules (``make spare-faults-top`` and ``make top-rehearsal-arrivals``), which ``make signoff`` does not run; none of them is a layout input, so the hand-offs keep their bytes.
 
 Runs and verdicts
 -----------------

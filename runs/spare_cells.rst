@@ -197,7 +197,7 @@ The wire of the edited nets before and after, from ``scripts/compare_wiring.py -
     top  spare_rehearsal_chain                                                      after M2 0.52, M3 0.40, M4 0.07, 6 vias
     top  clknet_leaf_33_clk   before M2 1.30, M3 5.09, M4 31.05, M5 16.27, 224 vias  after M2 2.09, M3 5.10, M4 29.72, M5 16.42, M6 0.59, M7 1.73, 237 vias
 
-In the tile the clock leaf and the scan enable only gained a branch to the spare's pins. In the top the router also rerouted part of the clock leaf (1.33 um less M4, new M6 and M7 wire): the stage asks the router to keep those wires, and it did not keep all of them. Sign-off timing and the clock checks passed on the result, but the leaf's arrivals were not compared with the spare top's.
+In the tile the clock leaf and the scan enable only gained a branch to the spare's pins. In the top the router also rerouted part of the clock leaf (1.33 um less M4, new M6 and M7 wire): the stage asks the router to keep those wires, and it did not keep all of them. Sign-off timing and the clock checks passed on the result, and ``make top-rehearsal-arrivals`` found every register of the rehearsal clocked within 1.16 ps of the spare top at SS and 1.20 ps at FF (``spine_center_res[200]``), with the stitched ``spare_08_0`` added at 377.6 to 432.9 ps at SS.
 
 
 What failed or went unchecked
@@ -208,5 +208,5 @@ What failed or went unchecked
 * The clock arrival check's tolerance of 5 ps was set after the first comparison of the tile read 4.7 ps at SS. The hold that the later clocks cost is in the sign-off's figures.
 * The spare top's static drop at the workload rose from 0.878% to 0.931%. Its cause was not looked into; the drop of every tile at 1.25 times power fell from 1.55% to 1.53%.
 * The rehearsals' chains, each one flip-flop longer, were not shifted in simulation: the equivalence check of the rehearsal compares with the scan enable at 0. The scan shift check of the spare levels ran on the layouts without the rehearsal.
-* In the top's rehearsal, the router rerouted part of the clock leaf that it was asked to keep, and the leaf's clock arrivals were not compared with the spare top's.
+* In the top's rehearsal, the router rerouted part of the clock leaf that it was asked to keep. The registers' arrivals moved by at most 1.20 ps (``make top-rehearsal-arrivals``, run by hand after release 1.3); the stage does not yet refuse such a reroute.
 * Releases 1.0, 1.1 and 1.2 rebuilt byte for byte in this record's ``make signoff`` (``make released-checksums``: the five released DEFs equal their checksums), and the hand-offs of releases 1.0 to 1.2 were built again there; their bytes were not compared with the released hand-offs beyond the manifests' DEF checksums.

@@ -10,3 +10,20 @@ freeze-windows: freeze-source grade-vectors
 spare-faults-top: $(TOP_SPARE)/12_final.odb
 	tests/spare_faults.sh $(SPARE_CHECKS)/faults_top top $(TOP_SPARE)/12_final.def $(TOP_SPARE)/12_final.v \
 	  flow/mlse_top_spare/config.tcl $(LEF_FILES) $(TOP_SPARE_TILE_LEF)
+
+# clock arrival at every register of the spare top against its rehearsal, at SS and FF, one corner a session with the
+# spare tile's view: the rehearsal routes the clock leaf of the spare flip-flop that it stitches
+.PHONY: top-rehearsal-arrivals
+top-rehearsal-arrivals: $(TOP_REHEARSAL)/final.gds $(TOP_SPARE)/12_final.odb
+	@mkdir -p $(SPARE_CHECKS)
+	for corner in SS FF; do \
+	  libraries="$(call corner_libs,SS) $(TILE_SPARE)/mlse_tile_slow.lib"; \
+	  [ $$corner = FF ] && libraries="$(call corner_libs,FF) $(TILE_SPARE)/mlse_tile_fast.lib"; \
+	  for level in $(TOP_SPARE) $(TOP_REHEARSAL); do \
+	    $(TOP_SPARE_ENV) LIB_FILES="$$libraries" ARRIVAL_DB=$$level/12_final.odb ARRIVAL_SPEF=$$level/12_final.spef \
+	      ARRIVAL_FILE=$(SPARE_CHECKS)/arrivals_$$(basename $$level)_$$corner.tsv \
+	      $(PNR_RUN) -log $(SPARE_CHECKS)/arrivals_$$(basename $$level)_$$corner.log scripts/clock_arrivals.tcl > /dev/null || exit 1; \
+	  done; \
+	  python3 scripts/compare_arrivals.py $(SPARE_CHECKS)/arrivals_mlse_top_spare_$$corner.tsv \
+	    $(SPARE_CHECKS)/arrivals_mlse_top_rehearsal_$$corner.tsv --tolerance $(SPARE_ARRIVAL_TOLERANCE) || exit 1; \
+	done

@@ -10,7 +10,7 @@ The picture is the routed top of run top-19, drawn by `make doc-image`.
 
 Release 1.3 puts spare cells into both levels of the 850 MHz block, so that a later fix can be made in the metal layers alone (the specification, section Spare cells of release 1.3, and the floorplan chapter, section Spare cells). The function is release 1.1's and `clk` stays at 1.176 ns. Each level is an ECO on its released routed database, the tile on release 1.0's and the top on the ECO'd top of release 1.1, in the released outline and on the released pins (`flow/mlse_tile_spare`, `flow/mlse_top_spare`): 18 groups a level of spare cells with two tie cells each, in free sites, routed with the wiring of the clock nets and the input ports' nets held as it was, decap in the fill, and in the tile smaller drives off the critical paths to pay for the spares within 52%. The spare levels are signed off by `signoff/mlse_tile_spare.toml` and `signoff/mlse_top_spare.toml`, which include the locked limits of `mlse_tile` and `mlse_top`, with a `[frozen]` table on release 1.0's tile and release 1.1's top and goals on the ECO's size. A rehearsal of a metal-only change on a copy of each spare level (`make tile-rehearsal`, `make top-rehearsal`) reconnects spares into a net and a spare flip-flop into a chain by wires alone. The record is in `runs/` (Spare cells).
 
-Release 1.3 is commit e0755c1. On a clean clone of it, with an empty build folder, `make signoff` rebuilt releases 1.0, 1.1 and 1.2 (every released routed DEF equal to the checksum its release recorded), made both spare levels and signed off all seven configurations: SIGNOFF PASS for `mlse_tile` (28 checks), `mlse_tile_950` (29), `mlse_tile_spare` (29), `mlse_top_950` (31), `mlse_top` (30), `mlse_top_freeze` (31) and `mlse_top_spare` (31), with every own check and the four hand-offs passing. It ended with exit status 0 after 107 minutes, with other runs beside it for its first 30 minutes. The release bars ran on the same build: SIGNOFF PASS for `mlse_tile_spare` (29) and `mlse_top_spare` (31), with their lock, `[frozen]`, goals and record checks passing and nothing open. The record is in `runs/` (Spare cells, and Release 1.3). Later commits change documents, records and a reader of DRC windows that no build step uses. The figures below come from that run (runs tile-23 and top-26), beside those of release 1.1.
+Release 1.3 is commit e0755c1. On a clean clone of it, with an empty build folder, `make signoff` rebuilt releases 1.0, 1.1 and 1.2 (every released routed DEF equal to the checksum its release recorded), made both spare levels and signed off all seven configurations: SIGNOFF PASS for `mlse_tile` (28 checks), `mlse_tile_950` (29), `mlse_tile_spare` (29), `mlse_top_950` (31), `mlse_top` (30), `mlse_top_freeze` (31) and `mlse_top_spare` (31), with every own check and the four hand-offs passing. It ended with exit status 0 after 107 minutes, with other runs beside it for its first 30 minutes. The release bars ran on the same build: SIGNOFF PASS for `mlse_tile_spare` (29) and `mlse_top_spare` (31), with their lock, `[frozen]`, goals and record checks passing and nothing open. The record is in `runs/` (Spare cells, and Release 1.3). Later commits change documents, records, a reader of DRC windows that no build step uses, and two test targets run by hand (`make spare-faults-top`, `make top-rehearsal-arrivals`). The figures below come from that run (runs tile-23 and top-26), beside those of release 1.1.
 
 | Target | Specification | Release 1.3 (spare levels, tile-23 and top-26) | Release 1.1 (tile-10 and top-20) |
 |---|---|---|---|
@@ -40,7 +40,7 @@ Open, and weaknesses of release 1.3:
 - `make spare-faults`, which `make signoff` runs, makes its bad copies of the spare tile only. Those of the spare top (`make spare-faults-top`, added after release 1.3) each fail their check, but `make signoff` does not run them.
 - The spare tile's registers are clocked up to 4.66 ps later at SS than in release 1.0 (the tree's wiring is as released, so the change comes from the new routes beside it), against an arrival tolerance of 5 ps that was set after the first comparison read 4.7 ps. Its hold at SS fell from +11.9 to +9.7 ps, and at FF it is +0.6 ps, as released.
 - The decap cells have no Liberty model in the kit: the sign-off's power leaves their leakage out, and the spare levels' netlists leave them out.
-- In the top's rehearsal the router rerouted part of the clock leaf that it was asked to keep; its arrivals were not compared with the spare top's. The rehearsals' chains, one flip-flop longer, were not shifted in simulation.
+- In the top's rehearsal the router rerouted part of the clock leaf that it was asked to keep; the registers' arrivals moved by at most 1.20 ps against the spare top (`make top-rehearsal-arrivals`, added after release 1.3). The rehearsals' chains, one flip-flop longer, were not shifted in simulation.
 - The spare top's static drop at the workload rose from 0.88% to 0.93%, for a cause not looked into.
 - The spare stages repeat the opening lines of the speed ECO stages and of each other (`duplicates` lists them), since folding them would run the released stages again.
 
