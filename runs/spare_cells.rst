@@ -71,7 +71,7 @@ The final stages fill with decap cells first and plain fillers after: 22,952 dec
 Sign-off
 --------
 
-Both spare levels ended SIGNOFF PASS in the ``make signoff`` of this record (``signoff/mlse_tile_spare.toml``, 29 checks, and ``signoff/mlse_top_spare.toml``, 31 checks with its record run), each with the lock, its ``[frozen]`` table and its goals passing. The ``[frozen]`` table of the tile keeps pins, pin order, outline, placement and clock tree against release 1.0's routed DEF, and that of the top against release 1.1's, with the new ``spare_`` cells excepted. The goals on the ECO's size were written into each configuration from the plan before the first count, each with its reason there: in the tile at most 250 cells added (216 spares and ties and a hold allowance of at most 34 of the smallest delay cell), none removed or moved, at most 2,000 resized (about 30 um2 to free, at 0.015 um2 for the smallest step) and at most 11,000 nets rerouted; in the top at most 486 added, none removed, moved or resized, and at most 1,000 nets rerouted (release 1.1's patch of 112 nets counted 723).
+Both spare levels ended SIGNOFF PASS in the clean ``make signoff`` of commit e0755c1 (the record Release 1.3): ``signoff/mlse_tile_spare.toml`` with 29 checks and ``signoff/mlse_top_spare.toml`` with 31, each with the lock, its ``[frozen]`` table, its goals and its record check passing. Their rows of ``runs/signoff.csv`` were written before, by runs with ``--record`` on the same layouts (the tile's with 28 checks passing, the top's with 30, the record check not applicable in each), since a first ``make signoff`` failed the spare top on its record check alone while the file held no row of it. The figures below are those of the clean run and equal those of the record runs. The ``[frozen]`` table of the tile keeps pins, pin order, outline, placement and clock tree against release 1.0's routed DEF, and that of the top against release 1.1's, with the new ``spare_`` cells excepted. The goals on the ECO's size were written into each configuration from the plan before the first count, each with its reason there: in the tile at most 250 cells added (216 spares and ties and a hold allowance of at most 34 of the smallest delay cell), none removed or moved, at most 2,000 resized (about 30 um2 to free, at 0.015 um2 for the smallest step) and at most 11,000 nets rerouted; in the top at most 486 added, none removed, moved or resized, and at most 1,000 nets rerouted (release 1.1's patch of 112 nets counted 723).
 
 ::
 
