@@ -150,7 +150,7 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine. The patched top's mutant runs make it longer than the 20 minutes aimed at.
+It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine, and 27 minutes on a clean clone of commit 85277b7 with nothing beside it. The patched top's mutant runs make it longer than the 20 minutes aimed at.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). Beside these it makes the 950 MHz grade: the tile's speed ECO on the released tile, the top's on the ECO'd top, both levels' GDS and views, their sign-off, the grade's own checks (`make top-950-checks`) and its hand-off under `build/handoff_1.2` (`make grade-handoff`). It makes the spare levels of release 1.3 too: the spare tile on the released tile and the spare top on the ECO'd top, their GDS, views and sign-off, every own check of both (`make top-spare-checks`, which runs `make tile-spare-checks`, and `make spare-faults`) and their hand-off under `build/handoff_1.3` (`make spare-handoff`). The two tiles' sign-offs run side by side with the tops' layouts, the spare tile's beside the grade's top, and then the sign-offs of the top of release 1.0, the ECO'd top and the spare top one after the other, each beside the checks of the one before, since a sign-off of a tile took up to 16 GB and one of a top up to 20 GB of the machine's 47 GB. Last, `make released-checksums` compares the routed DEF of every released level with the checksum that its release recorded (`runs/released_defs.sha256`) and fails on any difference. Each hand-off GDS carries as its stream date the time of the last commit that changed its level's layout inputs, and its pictures no time, so two builds hand off the same bytes and a commit of documents alone leaves them as they were. It took 107 minutes on a clean clone of commit e0755c1, with other runs beside it for its first 30 minutes (the record Release 1.3). It ran out of memory with four sign-offs side by side, two of them of a top, before the lanes were ordered so. `make release` then runs the sign-off command with the release bars on the tile and the ECO'd top of release 1.1, on both levels of the grade and on both spare levels, and `make release-1.0` on both levels of release 1.0. `make tile-rehearsal-signoff` and `make top-rehearsal-signoff` build and sign off the rehearsal of a metal-only change on a copy of each spare level. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
 
