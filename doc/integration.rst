@@ -225,13 +225,16 @@ The APB port follows AMBA APB with ``apb_ready`` and ``apb_slverr``, on ``pclk``
 Transfer                                          Latency
 ================================================  ======================================================
 read of any register                              completes in the first cycle of the access phase
-write of a configuration register                 completes once the ``clk`` side holds the new value,
-                                                  within 12 ``pclk`` cycles of the access phase
+write of a configuration register or of STATUS    completes once the ``clk`` side has taken it, in the
+                                                  fourth cycle of the access phase while ``clk`` runs,
+                                                  within 12 for the first write after an APB reset
+write of a read-only register                     completes in the first cycle of the access phase,
+                                                  with no effect
 status read                                       returns a copy at most 14 ``pclk`` cycles old
 access outside the map                            completes at once with ``apb_slverr``
 ================================================  ======================================================
 
-Configuration and status cross between ``pclk`` and ``clk`` through request and acknowledge handshakes with two-stage synchronisers, so no path between the clocks is timed as synchronous. Each crossing is bounded by a maximum delay of one ``clk`` period. A write never completes while ``clk`` is stopped, and ``apb_ready`` stays low until it can.
+Configuration and status cross between ``pclk`` and ``clk`` through request and acknowledge handshakes with two-stage synchronisers, so no path between the clocks is timed as synchronous. Each crossing is bounded by a maximum delay of one ``clk`` period. A write of a configuration register or of STATUS never completes while ``clk`` is stopped, and ``apb_ready`` stays low until it can.
 
 From release 1.1 on, CTRL bit 3 (FREEZE) holds the tables and the mode while TAPS, TAIL_ENERGY and WINDOWS keep updating, for link bring-up and tests of the optical path. Firmware sets it like any CTRL field, and it takes effect at the next window end. It survives a core reset, so a copy brought out of core reset with FREEZE set runs on the slicer table in the reset mode until FREEZE is cleared, and an APB reset clears it. The interface specification, section Frozen tables, gives the outcome where a FREEZE write meets a window end, a fallback, a forced mode or a table write in progress.
 
