@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed tile or top to the floorplan and scan targets of the specification."""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -336,6 +337,29 @@ def check_chains(level, netlist, faults, notes):
     if lengths:
         notes.append(f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flip-flops")
     notes.append(f"{len(spares)} spare flip-flops on no chain, left out")
+    return chained
+
+
+# the first stages of the synchronisers that the configuration names must be plain flip-flops on no chain, since a
+# scan multiplexer ahead of one and a chain load on its output shorten the time that it has to settle
+def check_synchronisers(netlist, chained, settings, faults, notes):
+    if "synchroniser_first_stages" not in settings:
+        notes.append("the configuration names no synchroniser first stages, so none was checked")
+        return
+    patterns = settings["synchroniser_first_stages"].strip("{}").split()
+    count = int(settings.get("synchroniser_count", "0"))
+    stages = sorted(name for name in netlist.instances
+                    if any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in patterns))
+    if len(stages) != count:
+        faults.append(f"{len(stages)} synchroniser first stages, not {count}")
+    for name in stages:
+        cell = netlist.instances[name][0]
+        plain = name.lstrip("\\")
+        if cell.startswith("SDF"):
+            faults.append(f"synchroniser first stage {plain} is the scan flip-flop {cell}")
+        if name in chained:
+            faults.append(f"synchroniser first stage {plain} is on a chain")
+    notes.append(f"{len(stages)} synchroniser first stages checked")
 
 
 def check_layers(level, design, signal_layers, faults):
@@ -360,16 +384,17 @@ def check_layers(level, design, signal_layers, faults):
             faults.append(f"{layer} carries {sorted(uses - {'POWER', 'GROUND'})} nets")
 
 
-def check_settings(level, path, faults):
+def check_settings(level, paths, faults):
     settings = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split(None, 2)
-            if not words or words[0].startswith("#"):
-                continue
-            if words[0] != "set" or len(words) != 3:
-                raise CheckError(f"{path}:{number}: unread setting: {line.strip()}")
-            settings[words[1]] = words[2].strip()
+    for path in paths:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split(None, 2)
+                if not words or words[0].startswith("#"):
+                    continue
+                if words[0] != "set" or len(words) != 3:
+                    raise CheckError(f"{path}:{number}: unread setting: {line.strip()}")
+                settings[words[1]] = words[2].strip()
     limits = {"scan_chain_limit": CHAIN_MAX}
     if level == "top":
         limits["channel_max"] = CHANNEL_MAX
@@ -377,9 +402,10 @@ def check_settings(level, path, faults):
         limits["utilisation_after_scan"] = PLACED_UTILISATION[1]
     for name, limit in limits.items():
         if name not in settings:
-            raise CheckError(f"{path} does not set {name}")
+            raise CheckError(f"{' '.join(paths)} does not set {name}")
         if float(settings[name]) > limit:
             faults.append(f"the flow sets {name} to {settings[name]}, over {limit}")
+    return settings
 
 
 def main():
@@ -389,7 +415,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--signal-layers", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--stage", choices=("placed", "final"), default="placed")
     options = parser.parse_args()
 
@@ -408,9 +434,10 @@ def main():
         else:
             check_top(design, macros, netlist, faults, notes)
         check_keepouts(design, macros, faults)
-        check_chains(options.level, netlist, faults, notes)
+        chained = check_chains(options.level, netlist, faults, notes)
         check_layers(options.level, design, options.signal_layers, faults)
-        check_settings(options.level, options.config, faults)
+        settings = check_settings(options.level, options.config, faults)
+        check_synchronisers(netlist, chained, settings, faults, notes)
     except (OSError, ValueError, IndexError, KeyError, StopIteration, CheckError, NetlistError) as error:
         print(f"FLOORPLAN FAIL {options.level}: cannot check: {error}")
         return 1

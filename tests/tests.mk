@@ -27,3 +27,17 @@ top-rehearsal-arrivals: $(TOP_REHEARSAL)/final.gds $(TOP_SPARE)/12_final.odb
 	  python3 scripts/compare_arrivals.py $(SPARE_CHECKS)/arrivals_mlse_top_spare_$$corner.tsv \
 	    $(SPARE_CHECKS)/arrivals_mlse_top_rehearsal_$$corner.tsv --tolerance $(SPARE_ARRIVAL_TOLERANCE) || exit 1; \
 	done
+
+# the floorplan and chain check with the synchronisers' rule on the spare top of release 1.3, whose six first stages
+# are scan flip-flops on chains: it must fail, and on exactly those twelve faults
+.PHONY: synchroniser-fault
+synchroniser-fault: $(TOP_SPARE)/12_final.odb
+	@mkdir -p $(FIX_CHECKS)
+	python3 scripts/check_floorplan.py top $(TOP_SPARE)/12_final.def --netlist $(TOP_SPARE)/12_final.v --stage final \
+	  --lef $(LEF_FILES) $(TOP_SPARE_TILE_LEF) --signal-layers $(TOP_SIGNAL_LAYERS) \
+	  --config flow/mlse_top/config.tcl flow/mlse_top_fix/config.tcl > $(FIX_CHECKS)/synchroniser_fault.txt; \
+	  status=$$?; cat $(FIX_CHECKS)/synchroniser_fault.txt; \
+	  faults=$$(grep -c '^top: synchroniser first stage .* \(is the scan flip-flop\|is on a chain\)' $(FIX_CHECKS)/synchroniser_fault.txt); \
+	  if [ $$status -ne 0 ] && [ $$faults -eq 12 ] && grep -q '^FLOORPLAN FAIL top: 12 faults$$' $(FIX_CHECKS)/synchroniser_fault.txt; then \
+	    echo "synchroniser fault: the check fails on the spare top as it must"; \
+	  else echo "synchroniser fault: the check did not fail on the six first stages alone"; exit 1; fi
