@@ -153,6 +153,7 @@ TOP_BUILD ?= $(BUILD)/mlse_top
 -include flow/mlse_top_950/vectors.mk
 -include flow/mlse_tile_spare/rules.mk
 -include flow/mlse_top_spare/rules.mk
+-include flow/mlse_top_fix/rules.mk
 -include flow/mlse_tile_rehearsal/rules.mk
 -include flow/mlse_top_rehearsal/rules.mk
 
@@ -168,8 +169,9 @@ early: tile-early top-early
 # landing checks: the specification's lock, the design files and the bench at both levels, on the patched top of
 # release 1.1 and on both levels of the 950 MHz grade at its own period and vectors (the same rtl and bench, so its
 # coverage and mutants are those of the released levels), the aimed FREEZE window ends at both periods, the lock and
-# design files of the spare levels (the same rtl and bench again), the tile's flow through placement, its
-# equivalence with the rtl, and the early sign-off of the placed tile and the top's netlist
+# design files of the spare levels (the same rtl and bench again), the lock, design, bench, coverage and mutants of
+# the top of release 1.4 on its patched copy, the tile's flow through placement, its equivalence with the rtl, and the
+# early sign-off of the placed tile and the top's netlist
 .PHONY: ci
 # coverage and mutants are judged at both levels, mutants drawn over each level's own modules. The top's constraints are
 # checked on its netlist with the tile as a bare black box, since the tile's views come from its routed layout
@@ -187,6 +189,8 @@ ci: tools-check
 	$(MAKE) freeze-windows
 	$(SIGNOFF) run signoff/mlse_tile_spare.toml --only lock,design --out $(BUILD)/ci/mlse_tile_spare
 	$(SIGNOFF) run signoff/mlse_top_spare.toml --only lock,design --out $(BUILD)/ci/mlse_top_spare
+	$(MAKE) fix-source
+	$(SIGNOFF) run signoff/mlse_top_fix.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_top_fix
 	$(MAKE) tile-place tile-equiv tile-early
 	$(MAKE) top-early TILE_LIB= TILE_LEF=
 	python3 scripts/check_floorplan.py tile $(TILE)/8_placed.def --netlist $(TILE)/8_placed.v \
@@ -201,6 +205,7 @@ validate:
 	$(SIGNOFF) validate signoff/mlse_top_950.toml
 	$(SIGNOFF) validate signoff/mlse_tile_spare.toml
 	$(SIGNOFF) validate signoff/mlse_top_spare.toml
+	$(SIGNOFF) validate signoff/mlse_top_fix.toml
 	$(SIGNOFF) validate signoff/mlse_tile_rehearsal.toml
 	$(SIGNOFF) validate signoff/mlse_top_rehearsal.toml
 
@@ -224,6 +229,7 @@ TILE_950_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_tile_950)
 TOP_950_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_freeze flow/mlse_tile_950 flow/mlse_top_950)
 TILE_SPARE_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_tile_spare)
 TOP_SPARE_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_freeze flow/mlse_tile_spare flow/mlse_top_spare)
+FIX_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_freeze flow/mlse_tile_spare flow/mlse_top_spare flow/mlse_top_fix)
 
 # $(1) design, $(2) results folder, $(3) environment of the level, $(4) sign-off folder, $(5) the stream date, $(6)
 # constraints by mode if not the level's own
@@ -260,20 +266,21 @@ handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	  --stream-date mlse_tile=$(TILE_EPOCH) --stream-date mlse_top=$(TOP_EPOCH)
 
 # every level from a clean checkout to GDS, the sign-off command at each level, the project's own checks and the
-# hand-offs: release 1.0, the ECO of release 1.1 on its top, the 950 MHz grade and the spare levels. A sign-off of a
-# top takes up to 20 GB and one of a tile up to 16 GB, so at most two run side by side, one of them of a top: the
-# tiles' two sign-offs run beside the tops' layouts, the spare tile's beside the grade's top, and then the other tops'
-# sign-offs one after the other, each beside the checks and hand-off of the one before. A hand-off is built even
+# hand-offs: release 1.0, the ECO of release 1.1 on its top, the 950 MHz grade, the spare levels and the mended top of
+# release 1.4 on the spare top. A sign-off of a top takes up to 20 GB and one of a tile up to 16 GB, so at most two run
+# side by side, one of them of a top: the tiles' two sign-offs run beside the tops' layouts, the spare tile's beside
+# the grade's top, and then the other tops' sign-offs one after the other, each beside the checks and hand-off of the
+# one before. A hand-off is built even
 # where its checks fail, and make then fails at the end. Last, each released level's routed DEF is compared with
 # the checksum that its release recorded
 .PHONY: signoff signoff-lanes signoff-tile signoff-tile-950 signoff-top-layout signoff-top-950 signoff-grade-checks \
   signoff-top signoff-top-checks signoff-handoff signoff-freeze signoff-freeze-handoff signoff-tile-spare \
-  signoff-top-spare signoff-spare-handoff released-checksums
+  signoff-top-spare signoff-spare-handoff signoff-top-fix signoff-fix-handoff released-checksums
 signoff:
 	$(MAKE) -j1 tile-gds tile-views
 	$(MAKE) -j3 signoff-lanes
 	$(MAKE) -j1 released-checksums
-signoff-lanes: signoff-handoff signoff-freeze-handoff signoff-grade-checks signoff-spare-handoff
+signoff-lanes: signoff-handoff signoff-freeze-handoff signoff-grade-checks signoff-spare-handoff signoff-fix-handoff
 
 signoff-tile:
 	$(MAKE) -j1 tile-signoff
@@ -313,6 +320,11 @@ signoff-top-spare: signoff-freeze signoff-tile-spare
 	$(MAKE) -j1 top-spare-signoff
 signoff-spare-handoff: signoff-top-spare
 	status=0; $(MAKE) -j1 top-spare-checks spare-faults || status=1; $(MAKE) -j1 spare-handoff || status=1; exit $$status
+signoff-top-fix: signoff-top-spare
+	$(MAKE) -j1 fix-gds fix-views fix-synth
+	$(MAKE) -j1 fix-signoff
+signoff-fix-handoff: signoff-top-fix
+	status=0; $(MAKE) -j1 fix-checks synchroniser-fault || status=1; $(MAKE) -j1 fix-handoff || status=1; exit $$status
 
 # release 1.0's record holds no checksum of its routed DEF. The one given for it here is that of the DEF that rebuilt
 # byte for byte in the clean builds of releases 1.1 and 1.2, whose records give its first 16 digits
@@ -324,18 +336,19 @@ released-checksums: $(TILE)/12_final.odb $(TOP_BUILD)/12_final.odb $(FREEZE)/12_
 	  else echo "release $$release $$file: $$seen differs from $$sum"; exit 1; fi; \
 	done
 
-# the release bars on the tile and the ECO'd top of release 1.1, on both levels of the 950 MHz grade and on both
-# spare levels, or on both levels of release 1.0, on the layouts that make signoff built and signed off. Nothing may be open
+# the release bars on the tile and the ECO'd top of release 1.1, on both levels of the 950 MHz grade, on both
+# spare levels and on the mended top of release 1.4, or on both levels of release 1.0, on the layouts that make signoff built and signed off. Nothing may be open
 .PHONY: release release-1.0
 release: $(TILE)/final.gds $(TILE_VIEWS) $(FREEZE)/final.gds $(FREEZE_VIEWS) $(FREEZE_SOURCE)/patched \
   $(TILE_950)/final.gds $(TILE_950_VIEWS) $(TOP_950)/final.gds grade-vectors $(TILE_SPARE)/final.gds $(TILE_SPARE_VIEWS) \
-  $(TOP_SPARE)/final.gds
+  $(TOP_SPARE)/final.gds $(FIX)/final.gds $(FIX)/1_synth.v $(FIX_SOURCE)/patched
 	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile
 	$(SIGNOFF) run signoff/mlse_top_freeze.toml --release --out $(BUILD)/release_top_freeze
 	$(SIGNOFF) run signoff/mlse_tile_950.toml --release -j $(THREADS) --out $(BUILD)/release_tile_950
 	$(SIGNOFF) run signoff/mlse_top_950.toml --release --out $(BUILD)/release_top_950
 	$(SIGNOFF) run signoff/mlse_tile_spare.toml --release -j $(THREADS) --out $(BUILD)/release_tile_spare
 	$(SIGNOFF) run signoff/mlse_top_spare.toml --release --out $(BUILD)/release_top_spare
+	$(SIGNOFF) run signoff/mlse_top_fix.toml --release --out $(BUILD)/release_top_fix
 
 release-1.0: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile
