@@ -74,7 +74,7 @@ The samples ``y[m]`` reach these sums through a delay line, not from the block b
 Tail estimator
 --------------
 
-The estimator adds up the sums of the blocks of a window, in block order. A window ends with the result that brings its count of blocks to ``2^W``, where ``W`` is ``CTRL.WINDOW_LOG2`` (7 to 12) read when that result arrives. The accumulators are ``A_L`` (26-bit signed, lags 0 to 3) and ``A_Q`` (30-bit unsigned).
+The estimator adds up the sums of the blocks of a window, in block order. A window ends with the result that brings its count of blocks to ``2^W``, where ``W`` is the window's length (7 to 12). In every cycle in which the window holds fewer than ``2^V`` blocks, with ``V`` the value at which ``CTRL.WINDOW_LOG2`` acts, ``W`` takes ``V``. Otherwise ``W`` keeps its value, so a lower ``V`` that the count has already reached applies from the next window (release 1.4 on). The accumulators are ``A_L`` (26-bit signed, lags 0 to 3) and ``A_Q`` (30-bit unsigned).
 
 At the end of a window:
 

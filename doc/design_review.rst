@@ -246,3 +246,31 @@ The plan of the spare cells (the floorplan chapter, section Spare cells, and the
      - The rehearsal of a metal-only change runs the DRC and LVS groups on its own GDS beside routing, equivalence, timing and the ``[frozen]`` base layers, and its record says whether the edited nets fell in a drawn window.
      - ``make tile-rehearsal-signoff`` and ``top-rehearsal-signoff``
      - closed: both rehearsals passed the 13 checks of the frozen, routing, equivalence, timing, DRC and LVS groups, with 0 changes of base layers, pins, pin order and outline, and every edited net has wire in a drawn DRC window (9 of 9 at each level; the top's in three draws)
+
+Release 1.4 faults
+------------------
+
+Two faults of the released top were found after release 1.3 and are mended in release 1.4 as one ECO on the spare top (the run record Window rule and synchronisers). No separate review of the change was held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W-1
+     - Full mode forced on a clean channel of 7.7, 1.5 and 0.5 LSB in windows of 512 blocks, and WINDOW_LOG2 lowered to 7 about 330 blocks into a window: the window ends with the next result holding 341 blocks but is divided by 2^7, so TAPS reads 82, 15, 5 instead of 31, 6, 2 and the next window decides 4,414 of 13,952 symbols wrong. An APB reset that returns WINDOW_LOG2 from above 8 to 8 does the same, and the model follows the same formula.
+     - high
+     - A lowered WINDOW_LOG2 takes over a window only while it holds fewer than 2^W results, so every window divides by the blocks it holds. The RTL, the model and the interface and algorithm chapters state the rule.
+     - the bench run ``window_lowered``, which checks TAPS and every decision after the lowered window's end against the channel; the model's tests of the rule
+     - closed: ``window_lowered`` fails on the RTL of release 1.1 (TAPS 72, 14, 5, 156 decision beats wrong) and passes on the patched RTL in the sign-off of run top-30
+   * - W-2
+     - The scan stage swaps every flip-flop that has a scan twin, so the six first stages of the APB register crossing's synchronisers are scan flip-flops on the top's chains, with a scan multiplexer ahead of D and a chain load on an output that can go metastable. The crossing check holds ``scan_en`` at 0 and does not see it.
+     - high
+     - An ECO stage makes the six first stages the plain flip-flops of the RTL and passes each chain link on to the stage's successor. The floorplan and chain check fails on a first stage that is a scan flip-flop or on a chain wherever the configuration names the first stages.
+     - ``make fix-checks`` on the mended top; ``make synchroniser-fault`` on the spare top of release 1.3
+     - closed: the mended top of run top-30 passes with 6 plain first stages on no chain; the check fails on the spare top on exactly the twelve faults of its six first stages

@@ -205,16 +205,17 @@ The stages between the entry and the exit register are closed inside the block (
 Scan
 ----
 
-Scan is full and mux-based, and the chains exist only in the layout. ``test_mode`` high switches the APB logic onto ``clk`` through a clock multiplexer and holds the reset synchronisers released. ``scan_en`` high shifts every chain. Shift runs at 100 MHz on ``clk``, with ``pclk`` held low. The first stages of the synchronisers are on no chain, and every chain ends on a register of ``clk``. In functional mode ``test_mode`` and ``scan_en`` must be held low. ``scan_en`` is still timed there, with the budget given under Clocks.
+Scan is full and mux-based, and the chains exist only in the layout. ``test_mode`` high switches the APB logic onto ``clk`` through a clock multiplexer and holds the reset synchronisers released. ``scan_en`` high shifts every chain. Shift runs at 100 MHz on ``clk``, with ``pclk`` held low. From release 1.4 on, the first stages of the synchronisers are plain flip-flops on no chain. Every chain ends on a register of ``clk``. In functional mode ``test_mode`` and ``scan_en`` must be held low. ``scan_en`` is still timed there, with the budget given under Clocks.
 
-=========================  ==============  ==============================  ========
-Chains                     Numbers         Flip-flops a chain              Run
-=========================  ==============  ==============================  ========
-40 in each tile            ``40t + i``     165 to 166                      tile-10
-20 of the top              320 to 339      274 to 276                      top-20
-=========================  ==============  ==============================  ========
+===========================  ==============  ==============================  ========
+Chains                       Numbers         Flip-flops a chain              Run
+===========================  ==============  ==============================  ========
+40 in each tile              ``40t + i``     165 to 166                      tile-10
+20 of the top                320 to 339      274 to 276                      top-20
+20 of the top, release 1.4   320 to 339      272 to 278                      top-30
+===========================  ==============  ==============================  ========
 
-Chain ``40t + i`` is chain ``i`` of tile ``t``. The longest chains hold 276 flip-flops, so a full load takes 276 shift cycles. The scan shift simulation of the routed top with the routed tile in each of its eight places passed through all 340 chains (runs top-19 and top-20). The hand-off holds the constraints of functional mode and scan shift, and capture has no mode of its own in them.
+Chain ``40t + i`` is chain ``i`` of tile ``t``. The longest chains hold 276 flip-flops (278 in release 1.4), so a full load takes as many shift cycles. Release 1.4 takes the six first stages of the synchronisers out of two chains and puts the four flip-flops of the window length into a third, so the tester's chain description of the top must follow it. The scan shift simulation of the routed top with the routed tile in each of its eight places passed through all 340 chains (runs top-19, top-20 and top-30). The hand-off holds the constraints of functional mode and scan shift, and capture has no mode of its own in them.
 
 APB
 ---

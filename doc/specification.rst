@@ -51,7 +51,7 @@ Clocks, resets and test
 
 ``rst_n`` and ``presetn`` are asserted asynchronously. Each passes through a synchroniser with asynchronous assertion and synchronous release, and then through two more flip-flops of the destination clock, so that both edges of every internal reset are synchronous and timed. Core flip-flops use the internal reset synchronously, since ASAP7's scan flip-flops have no asynchronous reset. Datapath registers (buffers, survivors, delay lines, the transmit bus) have no reset. The ``clk``-side configuration copy and the ``clk`` half of every handshake are reset by ``presetn`` synchronised into ``clk``, so a core reset keeps the configuration and an APB reset alone returns both copies to their defaults together.
 
-Scan is full and mux-based. Scan shift runs at 100 MHz on ``clk``. ``test_mode`` switches the APB logic onto ``clk`` through a clock multiplexer and holds the reset synchronisers released. Chains hold at most 300 flip-flops and never cross a level: each tile has 40 chains on its own ports and the top 20 more. The synchronisers' first stages are not on a chain.
+Scan is full and mux-based. Scan shift runs at 100 MHz on ``clk``. ``test_mode`` switches the APB logic onto ``clk`` through a clock multiplexer and holds the reset synchronisers released. Chains hold at most 300 flip-flops and never cross a level: each tile has 40 chains on its own ports and the top 20 more. From release 1.4 on, the synchronisers' first stages are plain flip-flops on no chain.
 
 Power
 -----

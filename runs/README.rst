@@ -59,6 +59,9 @@ top-24   mlse_top   1.1 patch   spare ECO    0 (+98.1)   0         0 (+6.6)   0 
 top-25   mlse_top   1.1 patch   spare ECO    not kept    not kept  not kept   0         2         3,525.8     Spare cells
 top-26   mlse_top   1.1 patch   spare ECO    0 (+97.1)   0         0 (+6.6)   0         0         3,525.8     Spare cells
 top-27   mlse_top   1.1 patch   metal ECO    0 (+97.1)   0         0 (+6.6)   0         0         3,525.8     Spare cells
+top-28   mlse_top   1.4 patch   ECO          not run     not run   not run    not run   not run   not read    Window rule and synchronisers
+top-29   mlse_top   1.4 patch   ECO          0 (+87.6)   0         0 (+6.6)   0         0         3,528.7     Window rule and synchronisers
+top-30   mlse_top   1.4 patch   ECO          0 (+87.7)   0         0 (+6.6)   0         0         3,528.7     Window rule and synchronisers
 =======  =========  ==========  ===========  ==========  ========  =========  ========  ========  ==========  ======================
 
 The area of a synthesis run is the netlist's cell area. That of a placed run includes the tap cells. The top's area is its own logic, with the tiles as black boxes. Run tile-0 was made on an uncommitted version of the RTL at five engines a tile, and is kept only for its cell count. Run tile-1 had the transmit-bus pins on M4 and M6 and tile-2 on M4 alone. Runs top-1 and top-2 are the top's flow on the views of tile-1 and tile-2, stopped at the floorplan and at scan stitching. Runs top-3 to top-10 are the top's flow through placement on the views of tile-2, and their overflow is the global route's total over capacity on all layers.
@@ -82,3 +85,5 @@ The release runs of commit 48ab3c2 (``make release``, the sign-off command with 
 Runs tile-19 and top-23 were built again by one ``make signoff`` from an empty build folder on a clean clone of commit 4198d20, with the same DEF sha256 as their working builds, and the release runs of that commit (the sign-off command with the release bars on both levels of the grade) are recorded in Release 1.2, beside the grade's hand-off manifest (``release_1.2_manifest.txt``).
 
 Runs tile-21 to tile-24 and top-24 to top-27 are the spare cells of release 1.3: ECOs on the routed databases of tile-10 and top-20, on their RTL, synthesis and pins. Their figures are those of the flow's own timing on extracted wires after the last routing round, their overflow is that of the incremental global route, and their DRC count is the router's (top-25 ended with two markers). The area is the routed level's cell area without fill, the top's being its own cells. Tile-24 and top-27 are the rehearsals of a metal-only change on copies of tile-23 and top-26, which use spares that are already placed, so their area is that of the level they copy. Tile-23 and top-26 were built again, with the same DEF sha256 (``9d64d47b...`` and ``6cd2f2bc...``), by a ``make signoff`` from an empty build folder on the tree of commit c779c93 and by one on a clean clone of commit e0755c1, and the release runs of that commit (the sign-off command with the release bars on both spare levels) are recorded in Release 1.3, beside the hand-off's manifest (``release_1.3_manifest.txt``).
+
+Runs top-28 to top-30 are release 1.4: the window patch and the plain first stages of the synchronisers as one ECO on the routed database of the spare top (top-27 as make rebuilds it), with the RTL of release 1.1 and the patches ``eco/freeze.patch`` and ``eco/window.patch``. Top-28 stopped in the ECO stage on a patch of 820 copied cells. The figures of top-29 and top-30 are those of the final stage's own timing on extracted wires, their DRC count is the router's, and their area is top-27's with the patch's cells and the six smaller first stages.

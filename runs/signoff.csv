@@ -71,6 +71,21 @@ mlse_top_950,setup_slack_ns,0.021768
 mlse_top_950,synth_cells,13527
 mlse_top_950,timed_endpoints,37842
 mlse_top_950,wire_length_um,442443
+mlse_top_fix,bench_decided_symbols_per_cycle,25.6
+mlse_top_fix,bench_txb_latency_cycles,6
+mlse_top_fix,cell_area_um2,3428.06
+mlse_top_fix,core_area_um2,104403
+mlse_top_fix,die_area_um2,104807
+mlse_top_fix,excepted_endpoints,1034
+mlse_top_fix,exceptions,10
+mlse_top_fix,hold_slack_ns,0.005016
+mlse_top_fix,max_delays_ns,1.176
+mlse_top_fix,period_ns,1.176
+mlse_top_fix,power_mw,157.94
+mlse_top_fix,setup_slack_ns,0.105199
+mlse_top_fix,synth_cells,13417
+mlse_top_fix,timed_endpoints,37844
+mlse_top_fix,wire_length_um,443015
 mlse_top_freeze,bench_decided_symbols_per_cycle,25.6
 mlse_top_freeze,bench_txb_latency_cycles,6
 mlse_top_freeze,cell_area_um2,3357.74

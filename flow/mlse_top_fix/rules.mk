@@ -142,3 +142,17 @@ fix-handoff: $(TILE_SPARE)/final.gds $(TILE_SPARE_VIEWS) $(FIX)/final.gds $(FIX_
 	python3 scripts/manifest.py $(HANDOFF) $(BUILD)/signoff_tile_spare/report.json $(BUILD)/signoff_top_fix/report.json \
 	  --def mlse_tile=$(TILE_SPARE)/12_final.def --def mlse_top=$(FIX)/12_final.def \
 	  --stream-date mlse_tile=$(TILE_SPARE_EPOCH) --stream-date mlse_top=$(FIX_EPOCH)
+
+# the spine around the register crossing and the estimator at 0.1 um a pixel, with the patch's cells and the six plain
+# first stages marked
+FIX_IMAGE_AREA := 160 88 320 118
+.PHONY: fix-image
+fix-image: $(FIX)/12_final.odb
+	IMAGE_DEF=$(FIX)/12_final.def IMAGE_FILE=$(FIX)/eco_area.png IMAGE_RESOLUTION=0.1 IMAGE_AREA="$(FIX_IMAGE_AREA)" \
+	  LEF_FILES="$(LEF_FILES) $(TOP_SPARE_TILE_LEF)" QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	  flow/mlse_top_freeze/image.tcl > $(FIX)/image.log 2>&1
+	{ sed -n '/^cells added/,/^cells removed/p' $(FIX)/reports/11_eco_changes.txt | grep -v '^cells removed'; \
+	  awk '/u_first / && /PLACED/ { gsub(/\\/, ""); printf "  %s %s %.3f %.3f\n", $$2, $$3, $$7 / 1000, $$8 / 1000 }' \
+	    $(FIX)/12_final.def; } > $(FIX)/marked_cells.txt
+	python3 scripts/mark_cells.py $(FIX)/marked_cells.txt $(FIX)/eco_area.png $(FIX)/eco_area_marked.png \
+	  --area $(FIX_IMAGE_AREA) --resolution 0.1
