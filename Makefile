@@ -171,7 +171,8 @@ early: tile-early top-early
 # coverage and mutants are those of the released levels), the aimed FREEZE window ends at both periods, the lock and
 # design files of the spare levels (the same rtl and bench again), the lock, design, bench, coverage and mutants of
 # the top of release 1.4 on its patched copy, the tile's flow through placement, its equivalence with the rtl, and the
-# early sign-off of the placed tile and the top's netlist
+# early sign-off of the placed tile and the top's netlist. The patched top of release 1.1 is frozen in the lock, so its
+# coverage and mutants are judged by make signoff, and here those of release 1.4's, whose rtl holds that patch too
 .PHONY: ci
 # coverage and mutants are judged at both levels, mutants drawn over each level's own modules. The top's constraints are
 # checked on its netlist with the tile as a bare black box, since the tile's views come from its routed layout
@@ -182,7 +183,7 @@ ci: tools-check
 	$(SIGNOFF) run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_top
 	$(SIGNOFF) run signoff/mlse_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_tile
 	$(MAKE) freeze-source
-	$(SIGNOFF) run signoff/mlse_top_freeze.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_top_freeze
+	$(SIGNOFF) run signoff/mlse_top_freeze.toml --only lock,design,bench --out $(BUILD)/ci/mlse_top_freeze
 	$(SIGNOFF) run signoff/mlse_tile_950.toml --only lock,design,bench --out $(BUILD)/ci/mlse_tile_950
 	$(MAKE) grade-vectors
 	$(SIGNOFF) run signoff/mlse_top_950.toml --only lock,design,bench --out $(BUILD)/ci/mlse_top_950
