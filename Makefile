@@ -330,7 +330,7 @@ signoff-fix-handoff: signoff-top-fix
 # release 1.0's record holds no checksum of its routed DEF. The one given for it here is that of the DEF that rebuilt
 # byte for byte in the clean builds of releases 1.1 and 1.2, whose records give its first 16 digits
 released-checksums: $(TILE)/12_final.odb $(TOP_BUILD)/12_final.odb $(FREEZE)/12_final.odb $(TILE_950)/12_final.odb \
-  $(TOP_950)/12_final.odb
+  $(TOP_950)/12_final.odb $(TILE_SPARE)/12_final.odb $(TOP_SPARE)/12_final.odb
 	@grep -v '^#' runs/released_defs.sha256 | while read -r sum release file; do \
 	  seen=$$(sha256sum $(BUILD)/$$file | cut -d' ' -f1); \
 	  if [ "$$seen" = "$$sum" ]; then echo "release $$release $$file: equal"; \
