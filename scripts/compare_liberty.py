@@ -123,6 +123,8 @@ def main():
                         help="largest difference of a port group's worst arc, in ps")
     parser.add_argument("--hold-tolerance", type=float, required=True,
                         help="the same for the hold arcs of the inputs, in ps")
+    parser.add_argument("--period", type=float,
+                        help="judge each clock's minimum period against this period, in ps, not against the reference")
     options = parser.parse_args()
 
     try:
@@ -158,6 +160,13 @@ def main():
                     gap = max(gap, abs(released - patched))
         except (IndexError, ZeroDivisionError) as error:
             faults.append(f"{name}: tables that cannot be compared ({error})")
+            continue
+        # a change of the logic inside the level moves its minimum period, which no port sees
+        if options.period is not None and "minimum_period" in group:
+            if patched > options.period:
+                faults.append(f"{name}: a minimum period of {patched:.2f} ps, over the period of {options.period} ps")
+            print(f"compare liberty: {name} {released:.2f} ps in the reference, {patched:.2f} ps in the view, "
+                  f"judged against the period of {options.period} ps")
             continue
         limit = options.hold_tolerance if group[2].startswith("hold") else options.tolerance
         if gap > worst:
