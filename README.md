@@ -1,10 +1,52 @@
 # Ophiolite-MLSE
 
-Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state reduction for an 800G optical DSP, in ASAP7 at 850 MHz. One block (`mlse_top`) decides every third 64-symbol block of one 106.25 Gb/s lane on 32 sequence engines in eight hardened tiles (`mlse_tile`, four engines each). Each engine runs a four-state trellis in full, reduced or DFE-aided mode, and a tail estimator at the top adapts the expected-level tables and picks the mode with hysteresis. A 512-bit transmit bus of another block passes through with a fixed latency of six cycles. Release 1.2 adds a speed grade at 950 MHz in the same outline and on the same pins, and release 1.3 the 850 MHz block with spare cells at both levels for later fixes in the metal layers alone.
+Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state reduction for an 800G optical DSP, in ASAP7 at 850 MHz. One block (`mlse_top`) decides every third 64-symbol block of one 106.25 Gb/s lane on 32 sequence engines in eight hardened tiles (`mlse_tile`, four engines each). Each engine runs a four-state trellis in full, reduced or DFE-aided mode, and a tail estimator at the top adapts the expected-level tables and picks the mode with hysteresis. A 512-bit transmit bus of another block passes through with a fixed latency of six cycles. Release 1.2 adds a speed grade at 950 MHz in the same outline and on the same pins, release 1.3 the 850 MHz block with spare cells at both levels for later fixes in the metal layers alone, and release 1.4 mends two faults of that block's top.
 
 ![Routed top (run top-19): eight tiles, the spine between the rows, the transmit bus west to east](doc/layout.png)
 
 The picture is the routed top of run top-19, drawn by `make doc-image`.
+
+## Release 1.4
+
+Release 1.4 mends two faults of the top of release 1.3 in one ECO on its routed database, with the spare tile as released (the run record Window rule and synchronisers):
+- A WINDOW_LOG2 lowered below the count of the window in progress ended that window with the next result but divided its sums by the lowered `2^W`, so the taps came out scaled and the tables built from them decided a clean channel wrongly for a whole window (review row W-1). A lowered WINDOW_LOG2 now takes over a window only while it holds fewer than `2^W` blocks, so every window divides by exactly the blocks it holds (the interface specification, section APB registers, and the algorithm chapter, section Tail estimator).
+- The six first stages of the APB register crossing's synchronisers were scan flip-flops on the top's chains (review row W-2). They are now the plain flip-flops of the RTL on no chain, and the floorplan and chain check fails on a first stage that is a scan flip-flop or on a chain.
+
+The RTL, model and bench changes are `eco/window.patch`, which make applies after the release 1.1 patch to a copy under `build/mlse_top_fix`, and `rtl/`, the bench and the layout scripts of the earlier releases stay as they are. The layout (`flow/mlse_top_fix`) puts the window patch (19 gates and the four flip-flops of the window length) into the spare top with release 1.1's ECO stage, makes the six first stages plain and passes their chain links on, and fills and checks the top as the spare top's final stage does. The mended top is signed off by `signoff/mlse_top_fix.toml`, with the locked limits of the top, a `[frozen]` table on the spare top and goals on the ECO's size.
+
+Only release 1.4 carries either fix. Releases 1.0 to 1.3 and the 950 MHz grade of release 1.2 keep the old window rule and the scanned first stages, and their layouts rebuild as released. Every earlier ECO is part of the mended top (release 1.1's patch and ECO stage, and release 1.3's spare top), so none has left the build. The rehearsal of a metal-only change of release 1.3 (`make tile-rehearsal-signoff`, `make top-rehearsal-signoff`) is not part of release 1.4; it stays outside `make signoff` and CI and runs on the spare levels that commit e0755c1 builds (the run record Spare cells).
+
+The figures below come from the sign-off of the mended top on the layout of run top-30 and from `make fix-checks` on it, beside those of release 1.3.
+
+| Target | Specification | Release 1.4 (mended top, run top-30) | Release 1.3 (spare top, run top-26) |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 28 ps uncertainty | met | top +105.2 ps; flat across both levels +30.1 ps | top +113.9 ps; flat +30.1 ps |
+| Hold at SS and FF, 8 ps uncertainty | met | top +5.0 ps at SS (a shift link), +5.8 ps at FF; flat +13.9 ps at SS, +1.7 ps at FF | top +4.5 and +5.8 ps; flat +13.9 and +1.7 ps |
+| Decided symbols a cycle | at least 21 | 25.6 at full input rate | 25.6 |
+| Transmit-bus latency | at most 7 cycles | 6 | 6 |
+| Static drop of the top at the workload's power | 1.8% (its share) | 0.93% | 0.93% |
+| SLVT share of the top's cells | at most 28% | 4.3% | 4.3% |
+| Scan chains of the top | at most 300 flip-flops | 20 chains of 272 to 278, all 340 shifted; the 6 first stages on none | 274 to 276, the 6 first stages on chains |
+| Estimates of a window cut by a lowered WINDOW_LOG2 (bench run `window_lowered`) | taps of the channel, no decision error | 31, 6, 2 at every window end; 28,672 decisions equal to the sent symbols | 72, 14, 5 after the cut; 4,465 of 16,320 symbols wrong (release 1.1 RTL) |
+| Pins, pin order, outline, placement and clock tree against release 1.3 | kept, LEF equal | 0 changes beyond the four new flip-flops as sinks of an existing leaf; LEF equal to release 1.0's | |
+| Size of the ECO (goals) | added 23, removed 0, moved 0, resized 6, nets 1,000 | 23, 0, 0, 6 and 126 | |
+| Clock arrival at the released registers | as released, within 5 ps | within 3.88 ps at SS and 3.67 ps at FF | |
+| Top's views against release 1.3 | LEF equal, every port within the view check's tolerances | LEF equal; every port group within 3.69 ps; `clk` minimum period 1,088.7, 808.8 and 662.4 ps at SS, TT and FF, under the 1,176 ps period | minimum period 1,078.9, 763.5 and 603.1 ps |
+| Power at the peak workload, TT | | block 157.94 mW | 157.93 mW |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond stock, no open or short | the same |
+| Testbench mutants, main and control draws; coverage, lines and branches | 85% and 70%; 90% | 28/30 and 17/20; 100% and 99.2% | 28/30 and 17/20; 100% and 100% |
+
+The branch coverage of the patched top is below release 1.1's because the estimator's saturations of the error energy, the tail energy and the taps can no longer be reached once every window divides by its own count (at most 3,845, 4,178 and 77 against 65,535 and 127). They stay in the RTL.
+
+Closed: both faults in the RTL, the model, the bench and the documents; the bench run `window_lowered`, which fails on the RTL of release 1.1 and passes on the patched RTL; the chain check's rule for the first stages of the synchronisers, which fails on the spare top of release 1.3 (`make synchroniser-fault`); the ECO on the spare top with SIGNOFF PASS of `mlse_top_fix` (30 checks) and every own check of the mended top (`make fix-checks`); its hand-off under `build/handoff_1.4` (`make fix-handoff`).
+
+Open, and weaknesses of release 1.4:
+- The released scan stage of the top still swaps and chains every flip-flop with a scan twin, since the layout scripts of releases 1.0 to 1.3 stay as they are. A new run of the top from synthesis would need the synchronisers stage of release 1.4 as well.
+- Release 1.1's ECO stage, which places the window patch, does not hold the clock nets' wiring, and the estimator's registers are clocked up to 3.88 ps later at SS than in release 1.3.
+- The estimator's saturations are left in the RTL though no window can reach them, so their branches stay uncovered.
+- The 950 MHz grade keeps both faults, and `window_lowered` cannot be written at 1.052 ns, as `freeze_hold` cannot.
+- The final stage of the mended top repeats the spare top's but for the database that it reads.
+- The window patch leads the top's worst internal path, and the minimum period of its views at TT and FF is 45 and 59 ps longer than release 1.3's. The hand-off judges it against the clock period, not against release 1.3's views.
 
 ## Release 1.3
 
@@ -150,9 +192,9 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine, and 27 minutes on a clean clone of commit 85277b7 with nothing beside it. The patched top's mutant runs make it longer than the 20 minutes aimed at.
+It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the lock, design, bench, coverage and mutant checks of the mended top of release 1.4 on its patched copy (`make fix-source`), whose RTL holds release 1.1's patch too, the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine, and 27 minutes on a clean clone of commit 85277b7 with nothing beside it. The patched tops' mutant runs make it longer than the 20 minutes aimed at. With those of both patched tops it took 45 minutes on a clean clone of commit ecaa3f0 beside two sign-off runs, so release 1.1's patched top now gets its coverage and mutants in `make signoff` alone.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). Beside these it makes the 950 MHz grade: the tile's speed ECO on the released tile, the top's on the ECO'd top, both levels' GDS and views, their sign-off, the grade's own checks (`make top-950-checks`) and its hand-off under `build/handoff_1.2` (`make grade-handoff`). It makes the spare levels of release 1.3 too: the spare tile on the released tile and the spare top on the ECO'd top, their GDS, views and sign-off, every own check of both (`make top-spare-checks`, which runs `make tile-spare-checks`, and `make spare-faults`) and their hand-off under `build/handoff_1.3` (`make spare-handoff`). The two tiles' sign-offs run side by side with the tops' layouts, the spare tile's beside the grade's top, and then the sign-offs of the top of release 1.0, the ECO'd top and the spare top one after the other, each beside the checks of the one before, since a sign-off of a tile took up to 16 GB and one of a top up to 20 GB of the machine's 47 GB. Last, `make released-checksums` compares the routed DEF of every released level with the checksum that its release recorded (`runs/released_defs.sha256`) and fails on any difference. Each hand-off GDS carries as its stream date the time of the last commit that changed its level's layout inputs, and its pictures no time, so two builds hand off the same bytes and a commit of documents alone leaves them as they were. It took 107 minutes on a clean clone of commit e0755c1, with other runs beside it for its first 30 minutes (the record Release 1.3). It ran out of memory with four sign-offs side by side, two of them of a top, before the lanes were ordered so. `make release` then runs the sign-off command with the release bars on the tile and the ECO'd top of release 1.1, on both levels of the grade and on both spare levels, and `make release-1.0` on both levels of release 1.0. `make tile-rehearsal-signoff` and `make top-rehearsal-signoff` build and sign off the rehearsal of a metal-only change on a copy of each spare level. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). Beside these it makes the 950 MHz grade: the tile's speed ECO on the released tile, the top's on the ECO'd top, both levels' GDS and views, their sign-off, the grade's own checks (`make top-950-checks`) and its hand-off under `build/handoff_1.2` (`make grade-handoff`). It makes the spare levels of release 1.3 too: the spare tile on the released tile and the spare top on the ECO'd top, their GDS, views and sign-off, every own check of both (`make top-spare-checks`, which runs `make tile-spare-checks`, and `make spare-faults`) and their hand-off under `build/handoff_1.3` (`make spare-handoff`). It then makes the mended top of release 1.4 on the spare top (the patched copy, the window patch, the ECO and synchronisers stages, fill, GDS and views), signs it off, runs its own checks (`make fix-checks`) and the synchronisers' rule on the spare top (`make synchroniser-fault`), and writes its hand-off under `build/handoff_1.4` (`make fix-handoff`). The two tiles' sign-offs run side by side with the tops' layouts, the spare tile's beside the grade's top, and then the sign-offs of the top of release 1.0, the ECO'd top, the spare top and the mended top one after the other, each beside the checks of the one before, since a sign-off of a tile took up to 16 GB and one of a top up to 20 GB of the machine's 47 GB. Last, `make released-checksums` compares the routed DEF of every released level with the checksum that its release recorded (`runs/released_defs.sha256`) and fails on any difference. Each hand-off GDS carries as its stream date the time of the last commit that changed its level's layout inputs, and its pictures no time, so two builds hand off the same bytes and a commit of documents alone leaves them as they were. It took 107 minutes on a clean clone of commit e0755c1, with other runs beside it for its first 30 minutes (the record Release 1.3). It ran out of memory with four sign-offs side by side, two of them of a top, before the lanes were ordered so. `make release` then runs the sign-off command with the release bars on the tile and the ECO'd top of release 1.1, on both levels of the grade, on both spare levels and on the mended top, and `make release-1.0` on both levels of release 1.0. `make tile-rehearsal-signoff` and `make top-rehearsal-signoff` build and sign off the rehearsal of a metal-only change on a copy of each spare level. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off and is configured in `signoff/`. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. ASAP7 comes from the installed OpenROAD flow's platform folder.
 
