@@ -103,6 +103,11 @@ Release 1.3 is the block of release 1.1 (FREEZE included) at 850 MHz with spare 
 
 The floorplan chapter gives the kinds, counts and spread of the spares (section Spare cells), and the integration notes the way a metal-only change uses them. The tile keeps its 52% utilisation with the spares counted, and pays for them with smaller drives off its critical paths. Decap fills the free sites where plain filler stood before. The requirements bound only the static drop, which decap does not change.
 
+Fixes of release 1.4
+--------------------
+
+Release 1.4 is the top of release 1.3 with two faults mended, in one ECO on its routed database, and the spare tile as released. A WINDOW_LOG2 lowered below the count of the window in progress takes effect from the next window, so every window divides its sums by the blocks that it holds (the interface specification, section APB registers). The six first stages of the register crossing's synchronisers are the plain flip-flops of the RTL on no chain. The outline, the pins and their order are release 1.0's, so the abstract equals the released one. Releases 1.0 to 1.3 and the 950 MHz grade keep both faults.
+
 RTL freeze
 ----------
 
@@ -117,7 +122,7 @@ Commit   Change                                           Reason
          simulation only, with no change to the netlist   run checked the gating
 =======  ===============================================  ===============================================================
 
-Release 1.1 adds one change, which the RTL in ``rtl/`` does not carry. It is the patch ``eco/freeze.patch`` to the RTL, the model and the bench, applied to a copy under the build folder, and it reaches the layout as an ECO on the routed top of release 1.0 (the run record CTRL.FREEZE as an ECO).
+Release 1.1 adds one change, which the RTL in ``rtl/`` does not carry. It is the patch ``eco/freeze.patch`` to the RTL, the model and the bench, applied to a copy under the build folder, and it reaches the layout as an ECO on the routed top of release 1.0 (the run record CTRL.FREEZE as an ECO). Release 1.4 adds ``eco/window.patch`` after it in the same way, as an ECO on the spare top of release 1.3 (the run record Window rule and synchronisers).
 
 =============  ============================================  ================================================================
 Release        Change                                        Reason
