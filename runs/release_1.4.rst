@@ -33,7 +33,7 @@ On a clean clone of 426e54c, beside the folder that holds the lock, with an empt
     release 1.3 mlse_top_spare/12_final.def: equal
     real	114m41.169s
 
-Its routed DEF of the mended top (``8e5be1da...``) is byte for byte that of run top-30, on which the record row of ``mlse_top_fix`` was written and the release bars ran (``signoff run signoff/mlse_top_fix.toml --release``: SIGNOFF PASS, 31 checks, lock, ``[frozen]``, goals and record passing and nothing open). The seven released routed DEFs, those of both spare levels of release 1.3 now among them, compared equal to their checksums.
+Its routed DEF of the mended top (``8e5be1da...``) is byte for byte that of run top-30, on which the record row of ``mlse_top_fix`` was written and the release bars ran (``signoff run signoff/mlse_top_fix.toml --release``: SIGNOFF PASS, 31 checks, lock, ``[frozen]``, goals and record passing and nothing open). The seven released routed DEFs, those of both spare levels of release 1.3 now among them, compared equal to their checksums. The release bars ran again on the clean build of 426e54c and ended SIGNOFF PASS with 31 checks and nothing open.
 
 Hand-offs
 ---------
@@ -42,4 +42,4 @@ Hand-offs
 
 The hand-off of release 1.3 from the same build holds the bytes of its manifest (``release_1.3_manifest.txt``) but for the two GDS, whose stream date follows their levels' layout inputs, which the Makefile's new targets changed. Given release 1.3's stream date by ``scripts/gds_date.py``, both GDS have the manifest's sha256 (``1bf1b235...`` and ``58925066...``). The hand-offs of releases 1.0 to 1.2 were built by the same run and not compared with their manifests.
 
-``make ci`` passed on clean clones of commit ecaa3f0 (45 minutes, with the coverage and mutants of both patched tops, beside two sign-off runs) and of commit 3043960 (30 minutes, with those of the mended top alone, beside ``make signoff``).
+``make ci`` passed on clean clones of commit ecaa3f0 (45 minutes, with the coverage and mutants of both patched tops, beside two sign-off runs) of commit 3043960 (30 minutes, with those of the mended top alone, beside ``make signoff``) and of commit 438b35d (29 minutes, beside the release run).

@@ -16,7 +16,7 @@ The RTL, model and bench changes are `eco/window.patch`, which make applies afte
 
 Only release 1.4 carries either fix. Releases 1.0 to 1.3 and the 950 MHz grade of release 1.2 keep the old window rule and the scanned first stages, and their layouts rebuild as released. Every earlier ECO is part of the mended top (release 1.1's patch and ECO stage, and release 1.3's spare top), so none has left the build. The rehearsal of a metal-only change of release 1.3 (`make tile-rehearsal-signoff`, `make top-rehearsal-signoff`) is not part of release 1.4; it stays outside `make signoff` and CI and runs on the spare levels that commit e0755c1 builds (the run record Spare cells).
 
-Release 1.4 is commit 426e54c. On a clean clone of it, with an empty build folder, `make signoff` rebuilt releases 1.0 to 1.3 (the seven released routed DEFs, both spare levels now among them, equal to their checksums), made the mended top and signed off all eight configurations: SIGNOFF PASS for `mlse_tile` (28 checks), `mlse_tile_950` (29), `mlse_tile_spare` (29), `mlse_top_950` (31), `mlse_top` (30), `mlse_top_freeze` (31), `mlse_top_spare` (31) and `mlse_top_fix` (31), with every own check and the five hand-offs passing. It ended with exit status 0 after 115 minutes, with `make ci` beside it for its first 30. The mended top's routed DEF is that of run top-30, on which the release bars passed (31 checks, nothing open). The record is in `runs/` (Window rule and synchronisers, and Release 1.4). Later commits change documents and records only.
+Release 1.4 is commit 426e54c. On a clean clone of it, with an empty build folder, `make signoff` rebuilt releases 1.0 to 1.3 (the seven released routed DEFs, both spare levels now among them, equal to their checksums), made the mended top and signed off all eight configurations: SIGNOFF PASS for `mlse_tile` (28 checks), `mlse_tile_950` (29), `mlse_tile_spare` (29), `mlse_top_950` (31), `mlse_top` (30), `mlse_top_freeze` (31), `mlse_top_spare` (31) and `mlse_top_fix` (31), with every own check and the five hand-offs passing. It ended with exit status 0 after 115 minutes, with `make ci` beside it for its first 30. The mended top's routed DEF is that of run top-30, and the release bars passed on it in the working build and again on the clean build (31 checks, nothing open). The record is in `runs/` (Window rule and synchronisers, and Release 1.4). Later commits change documents and records only.
 
 The figures below come from the sign-off of the mended top on the layout of run top-30 and from `make fix-checks` on it, beside those of release 1.3.
 
@@ -196,7 +196,7 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the lock, design, bench, coverage and mutant checks of the mended top of release 1.4 on its patched copy (`make fix-source`), whose RTL holds release 1.1's patch too, the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine, and 27 minutes on a clean clone of commit 85277b7 with nothing beside it. The patched tops' mutant runs make it longer than the 20 minutes aimed at. With those of both patched tops it took 45 minutes on a clean clone of commit ecaa3f0 beside two sign-off runs, so release 1.1's patched top now gets its coverage and mutants in `make signoff` alone, and `make ci` then took 30 minutes on a clean clone of commit 3043960 beside a `make signoff`.
+It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the lock, design, bench, coverage and mutant checks of the mended top of release 1.4 on its patched copy (`make fix-source`), whose RTL holds release 1.1's patch too, the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine, and 27 minutes on a clean clone of commit 85277b7 with nothing beside it. The patched tops' mutant runs make it longer than the 20 minutes aimed at. With those of both patched tops it took 45 minutes on a clean clone of commit ecaa3f0 beside two sign-off runs, so release 1.1's patched top now gets its coverage and mutants in `make signoff` alone, and `make ci` then took 30 minutes on a clean clone of commit 3043960 beside a `make signoff`, and 29 minutes on one of commit 438b35d beside a sign-off run.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). Beside these it makes the 950 MHz grade: the tile's speed ECO on the released tile, the top's on the ECO'd top, both levels' GDS and views, their sign-off, the grade's own checks (`make top-950-checks`) and its hand-off under `build/handoff_1.2` (`make grade-handoff`). It makes the spare levels of release 1.3 too: the spare tile on the released tile and the spare top on the ECO'd top, their GDS, views and sign-off, every own check of both (`make top-spare-checks`, which runs `make tile-spare-checks`, and `make spare-faults`) and their hand-off under `build/handoff_1.3` (`make spare-handoff`). It then makes the mended top of release 1.4 on the spare top (the patched copy, the window patch, the ECO and synchronisers stages, fill, GDS and views), signs it off, runs its own checks (`make fix-checks`) and the synchronisers' rule on the spare top (`make synchroniser-fault`), and writes its hand-off under `build/handoff_1.4` (`make fix-handoff`). The two tiles' sign-offs run side by side with the tops' layouts, the spare tile's beside the grade's top, and then the sign-offs of the top of release 1.0, the ECO'd top, the spare top and the mended top one after the other, each beside the checks of the one before, since a sign-off of a tile took up to 16 GB and one of a top up to 20 GB of the machine's 47 GB. Last, `make released-checksums` compares the routed DEF of every released level with the checksum that its release recorded (`runs/released_defs.sha256`) and fails on any difference. Each hand-off GDS carries as its stream date the time of the last commit that changed its level's layout inputs, and its pictures no time, so two builds hand off the same bytes and a commit of documents alone leaves them as they were. It took 115 minutes on a clean clone of commit 426e54c, with `make ci` beside it for its first 30 minutes (the record Release 1.4). It ran out of memory with four sign-offs side by side, two of them of a top, before the lanes were ordered so. `make release` then runs the sign-off command with the release bars on the tile and the ECO'd top of release 1.1, on both levels of the grade, on both spare levels and on the mended top, and `make release-1.0` on both levels of release 1.0. `make tile-rehearsal-signoff` and `make top-rehearsal-signoff` build and sign off the rehearsal of a metal-only change on a copy of each spare level. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
 
