@@ -18,7 +18,7 @@ both levels flat, hold at SS and FF             +14.5 ps and +2.3 ps            
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels of release 1.0 under ``build/handoff``, one folder a level, and ``make freeze-handoff`` those of release 1.1 under ``build/handoff_1.1``, with the ECO'd top in ``mlse_top`` and the tile of release 1.0 beside it. The chip takes ``build/handoff_1.1/mlse_top``. The tile's folder, ``build/handoff/mlse_tile``, serves only a look inside the block, since the top's GDS and timing views already hold the tiles. ``make handoff`` draws the drop maps from the sign-off folders of both levels, so it runs after sign-off, and ``make signoff`` ends with it.
+``make handoff`` collects the views of both levels of release 1.0 under ``build/handoff``, one folder a level, and ``make freeze-handoff`` those of release 1.1 under ``build/handoff_1.1``, with the ECO'd top in ``mlse_top`` and the tile of release 1.0 beside it. The chip takes ``build/handoff_1.4/mlse_top`` (``make fix-handoff``), the top of release 1.4, which carries the fixes of that release. The tile's folder beside it serves only a look inside the block, since the top's GDS and timing views already hold the tiles. ``make handoff`` draws the drop maps from the sign-off folders of both levels, so it runs after sign-off, and ``make signoff`` ends with it.
 
 =================  =====================================  ===========================================================  ==================
 View               File                                   Content                                                      Built by

@@ -142,7 +142,7 @@ Core reset (``rst_n`` alone)
   The framer, dispatcher, engines, reassembly and estimator are cleared. Blocks in flight are lost, including a block whose result is due in the cycle in which the reset reaches its tile. Decision beats due in the cycle in which ``rst_n`` falls and the two cycles after it are still output, and none later, so a core reset can cut a block after its first decision beat. Beat numbering restarts at 0 with the first beat taken after the reset, which is the first beat at the ``(R_CORE + 1)``-th rising edge after ``rst_n`` rises or later. STATUS.FALLBACK, TAPS, TAIL_ENERGY and WINDOWS return to 0, the tables to the slicer table and the mode as stated above. The configuration registers keep their values on both sides, and APB accesses complete normally during and after a core reset. CTRL.FREEZE is configuration and stays set through a core reset, so after it the detector runs on the slicer table in the reset mode, and window ends write no table until FREEZE is cleared. The transmit bus is not affected.
 
 APB reset (``presetn`` alone)
-  All configuration registers return to their reset values on both sides together, and a transfer in flight is cancelled. The ``clk`` side takes the reset at the third rising edge of ``clk`` after the second rising edge of ``pclk`` that follows the fall of ``presetn``, at most two ``pclk`` cycles and three ``clk`` cycles after ``presetn`` falls. A core reset whose ``rst_n`` rises less than two ``pclk`` cycles and one ``clk`` cycle after ``presetn`` falls can therefore start on the configuration from before the APB reset, either wholly or for SLICER.H0 alone with the default mode, while the registers already read their reset values. A cancelled write of 1 to STATUS.FALLBACK clears FALLBACK if ``presetn`` falls after the write's setup phase, and may clear it if ``presetn`` falls during the setup phase. The next window end uses the reset values, and WINDOW_LOG2 follows the rule for a lowered value given under APB registers. CTRL.FREEZE returns to 0, so the next window end writes the tables and flips, while a window end that was taken before the reset ends its sequence with the FREEZE that it sampled. The core keeps running and no block is lost. ``apb_ready`` is low while the ``clk`` half of the register crossing is still in reset, so the first access after ``presetn`` rises waits until both halves are out of reset. With ``clk`` running, a read started in the first cycle after ``presetn`` rises completes at the ninth rising edge of ``pclk`` after ``presetn`` rises, and a write at the twelfth. The ``clk`` half takes that reset only while ``clk`` runs. If ``clk`` is stopped through an APB reset, every access after it waits until ``clk`` runs again and the ``clk`` half has been through its reset.
+  All configuration registers return to their reset values on both sides together, and a transfer in flight is cancelled. The ``clk`` side takes the reset at the third rising edge of ``clk`` after the second rising edge of ``pclk`` that follows the fall of ``presetn``, at most two ``pclk`` cycles and three ``clk`` cycles after ``presetn`` falls. A core reset whose ``rst_n`` rises less than two ``pclk`` cycles and one ``clk`` cycle after ``presetn`` falls can therefore start on the configuration from before the APB reset, either wholly or for SLICER.H0 alone with the default mode, while the registers already read their reset values. A cancelled write of 1 to STATUS.FALLBACK clears it if ``presetn`` falls after the first rising edge of ``pclk`` in the write's access phase, while ``clk`` runs and the write is not waiting for an earlier APB reset. Otherwise FALLBACK may stay set. The next window end uses the reset values, and WINDOW_LOG2 follows the rule for a lowered value given under APB registers. CTRL.FREEZE returns to 0, so the next window end writes the tables and flips, while a window end that was taken before the reset ends its sequence with the FREEZE that it sampled. The core keeps running and no block is lost. ``apb_ready`` is low while the ``clk`` half of the register crossing is still in reset, so the first access after ``presetn`` rises waits until both halves are out of reset. With ``clk`` running, an access started in the first cycle after ``presetn`` rises completes at the ninth rising edge of ``pclk`` after ``presetn`` rises, and a write of a configuration register or of STATUS at the twelfth. The ``clk`` half takes that reset only while ``clk`` runs. If ``clk`` is stopped through an APB reset, every access after it waits until ``clk`` runs again and the ``clk`` half has been through its reset.
 
 Both resets are asserted asynchronously and act on the logic behind them through synchronisers followed by two more flip-flops, so that both edges of every internal reset are synchronous to its clock. Every functional clock gate is open while its reset is asserted.
 
