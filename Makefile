@@ -154,6 +154,7 @@ TOP_BUILD ?= $(BUILD)/mlse_top
 -include flow/mlse_tile_spare/rules.mk
 -include flow/mlse_top_spare/rules.mk
 -include flow/mlse_top_fix/rules.mk
+-include flow/mlse_top_950_fix/rules.mk
 -include flow/mlse_tile_rehearsal/rules.mk
 -include flow/mlse_top_rehearsal/rules.mk
 
@@ -192,6 +193,8 @@ ci: tools-check
 	$(SIGNOFF) run signoff/mlse_top_spare.toml --only lock,design --out $(BUILD)/ci/mlse_top_spare
 	$(MAKE) fix-source
 	$(SIGNOFF) run signoff/mlse_top_fix.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/mlse_top_fix
+	$(MAKE) grade-fix-vectors grade-window-fault
+	$(SIGNOFF) run signoff/mlse_top_950_fix.toml --only lock,design,bench --out $(BUILD)/ci/mlse_top_950_fix
 	$(MAKE) tile-place tile-equiv tile-early
 	$(MAKE) top-early TILE_LIB= TILE_LEF=
 	python3 scripts/check_floorplan.py tile $(TILE)/8_placed.def --netlist $(TILE)/8_placed.v \
@@ -207,6 +210,7 @@ validate:
 	$(SIGNOFF) validate signoff/mlse_tile_spare.toml
 	$(SIGNOFF) validate signoff/mlse_top_spare.toml
 	$(SIGNOFF) validate signoff/mlse_top_fix.toml
+	$(SIGNOFF) validate signoff/mlse_top_950_fix.toml
 	$(SIGNOFF) validate signoff/mlse_tile_rehearsal.toml
 	$(SIGNOFF) validate signoff/mlse_top_rehearsal.toml
 
@@ -231,6 +235,8 @@ TOP_950_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_f
 TILE_SPARE_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_tile_spare)
 TOP_SPARE_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_freeze flow/mlse_tile_spare flow/mlse_top_spare)
 FIX_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_freeze flow/mlse_tile_spare flow/mlse_top_spare flow/mlse_top_fix)
+GRADE_FIX_EPOCH = $(call layout_epoch,flow/mlse_tile flow/mlse_top flow/mlse_top_freeze flow/mlse_tile_950 flow/mlse_top_950 flow/mlse_top_fix \
+  flow/mlse_top_950_fix)
 
 # $(1) design, $(2) results folder, $(3) environment of the level, $(4) sign-off folder, $(5) the stream date, $(6)
 # constraints by mode if not the level's own
@@ -276,12 +282,14 @@ handoff: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 # the checksum that its release recorded
 .PHONY: signoff signoff-lanes signoff-tile signoff-tile-950 signoff-top-layout signoff-top-950 signoff-grade-checks \
   signoff-top signoff-top-checks signoff-handoff signoff-freeze signoff-freeze-handoff signoff-tile-spare \
-  signoff-top-spare signoff-spare-handoff signoff-top-fix signoff-fix-handoff released-checksums
+  signoff-top-spare signoff-spare-handoff signoff-top-fix signoff-fix-handoff signoff-top-950-fix \
+  signoff-grade-fix-handoff released-checksums
 signoff:
 	$(MAKE) -j1 tile-gds tile-views
 	$(MAKE) -j3 signoff-lanes
 	$(MAKE) -j1 released-checksums
-signoff-lanes: signoff-handoff signoff-freeze-handoff signoff-grade-checks signoff-spare-handoff signoff-fix-handoff
+signoff-lanes: signoff-handoff signoff-freeze-handoff signoff-grade-checks signoff-spare-handoff signoff-fix-handoff \
+  signoff-grade-fix-handoff
 
 signoff-tile:
 	$(MAKE) -j1 tile-signoff
@@ -326,11 +334,17 @@ signoff-top-fix: signoff-top-spare
 	$(MAKE) -j1 fix-signoff
 signoff-fix-handoff: signoff-top-fix
 	status=0; $(MAKE) -j1 fix-checks synchroniser-fault || status=1; $(MAKE) -j1 fix-handoff || status=1; exit $$status
+signoff-top-950-fix: signoff-top-fix signoff-top-950
+	$(MAKE) -j1 grade-fix-gds grade-fix-views grade-fix-vectors
+	$(MAKE) -j1 grade-fix-signoff
+signoff-grade-fix-handoff: signoff-top-950-fix
+	status=0; $(MAKE) -j1 grade-fix-checks grade-synchroniser-fault grade-window-fault || status=1; $(MAKE) -j1 grade-fix-handoff || status=1; \
+	  exit $$status
 
 # release 1.0's record holds no checksum of its routed DEF. The one given for it here is that of the DEF that rebuilt
 # byte for byte in the clean builds of releases 1.1 and 1.2, whose records give its first 16 digits
 released-checksums: $(TILE)/12_final.odb $(TOP_BUILD)/12_final.odb $(FREEZE)/12_final.odb $(TILE_950)/12_final.odb \
-  $(TOP_950)/12_final.odb $(TILE_SPARE)/12_final.odb $(TOP_SPARE)/12_final.odb
+  $(TOP_950)/12_final.odb $(TILE_SPARE)/12_final.odb $(TOP_SPARE)/12_final.odb $(FIX)/12_final.odb
 	@grep -v '^#' runs/released_defs.sha256 | while read -r sum release file; do \
 	  seen=$$(sha256sum $(BUILD)/$$file | cut -d' ' -f1); \
 	  if [ "$$seen" = "$$sum" ]; then echo "release $$release $$file: equal"; \
@@ -342,7 +356,7 @@ released-checksums: $(TILE)/12_final.odb $(TOP_BUILD)/12_final.odb $(FREEZE)/12_
 .PHONY: release release-1.0
 release: $(TILE)/final.gds $(TILE_VIEWS) $(FREEZE)/final.gds $(FREEZE_VIEWS) $(FREEZE_SOURCE)/patched \
   $(TILE_950)/final.gds $(TILE_950_VIEWS) $(TOP_950)/final.gds grade-vectors $(TILE_SPARE)/final.gds $(TILE_SPARE_VIEWS) \
-  $(TOP_SPARE)/final.gds $(FIX)/final.gds $(FIX)/1_synth.v $(FIX_SOURCE)/patched
+  $(TOP_SPARE)/final.gds $(FIX)/final.gds $(FIX)/1_synth.v $(FIX_SOURCE)/patched $(GRADE_FIX)/final.gds grade-fix-vectors
 	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile
 	$(SIGNOFF) run signoff/mlse_top_freeze.toml --release --out $(BUILD)/release_top_freeze
 	$(SIGNOFF) run signoff/mlse_tile_950.toml --release -j $(THREADS) --out $(BUILD)/release_tile_950
@@ -350,6 +364,7 @@ release: $(TILE)/final.gds $(TILE_VIEWS) $(FREEZE)/final.gds $(FREEZE_VIEWS) $(F
 	$(SIGNOFF) run signoff/mlse_tile_spare.toml --release -j $(THREADS) --out $(BUILD)/release_tile_spare
 	$(SIGNOFF) run signoff/mlse_top_spare.toml --release --out $(BUILD)/release_top_spare
 	$(SIGNOFF) run signoff/mlse_top_fix.toml --release --out $(BUILD)/release_top_fix
+	$(SIGNOFF) run signoff/mlse_top_950_fix.toml --release --out $(BUILD)/release_top_950_fix
 
 release-1.0: $(TILE)/final.gds $(TILE_VIEWS) $(TOP_BUILD)/final.gds $(TOP_VIEWS)
 	$(SIGNOFF) run signoff/mlse_tile.toml --release -j $(THREADS) --out $(BUILD)/release_tile

@@ -71,6 +71,21 @@ mlse_top_950,setup_slack_ns,0.021768
 mlse_top_950,synth_cells,13527
 mlse_top_950,timed_endpoints,37842
 mlse_top_950,wire_length_um,442443
+mlse_top_950_fix,bench_decided_symbols_per_cycle,25.6
+mlse_top_950_fix,bench_txb_latency_cycles,6
+mlse_top_950_fix,cell_area_um2,3360.62
+mlse_top_950_fix,core_area_um2,104403
+mlse_top_950_fix,die_area_um2,104807
+mlse_top_950_fix,excepted_endpoints,1034
+mlse_top_950_fix,exceptions,10
+mlse_top_950_fix,hold_slack_ns,0.005083
+mlse_top_950_fix,max_delays_ns,1.052
+mlse_top_950_fix,period_ns,1.052
+mlse_top_950_fix,power_mw,179.861
+mlse_top_950_fix,setup_slack_ns,0.021815
+mlse_top_950_fix,synth_cells,13417
+mlse_top_950_fix,timed_endpoints,37844
+mlse_top_950_fix,wire_length_um,442533
 mlse_top_fix,bench_decided_symbols_per_cycle,25.6
 mlse_top_fix,bench_txb_latency_cycles,6
 mlse_top_fix,cell_area_um2,3428.06

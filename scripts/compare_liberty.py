@@ -125,7 +125,11 @@ def main():
                         help="the same for the hold arcs of the inputs, in ps")
     parser.add_argument("--period", type=float,
                         help="judge each clock's minimum period against this period, in ps, not against the reference")
+    parser.add_argument("--pulse-width", action="store_true",
+                        help="judge each clock's minimum pulse width against half the period as well")
     options = parser.parse_args()
+    if options.pulse_width and options.period is None:
+        parser.error("--pulse-width needs --period")
 
     try:
         reference = read_arcs(options.reference)
@@ -152,12 +156,14 @@ def main():
             continue
         (first, second), _ = sides["reference"][0]
         gap = 0.0
+        widest = 0.0
         try:
             for x in first:
                 for y in second or [None]:
                     released = max(lookup(entry, x, y) for entry in sides["reference"])
                     patched = max(lookup(entry, x, y) for entry in sides["view"])
                     gap = max(gap, abs(released - patched))
+                    widest = max(widest, patched)
         except (IndexError, ZeroDivisionError) as error:
             faults.append(f"{name}: tables that cannot be compared ({error})")
             continue
@@ -167,6 +173,14 @@ def main():
                 faults.append(f"{name}: a minimum period of {patched:.2f} ps, over the period of {options.period} ps")
             print(f"compare liberty: {name} {released:.2f} ps in the reference, {patched:.2f} ps in the view, "
                   f"judged against the period of {options.period} ps")
+            continue
+        # the clock's duty cycle bounds the pulse width, and the leaves that an ECO loads move it
+        if options.pulse_width and "min_pulse_width" in group:
+            if widest > options.period / 2:
+                faults.append(f"{name}: a minimum pulse width of {widest:.2f} ps, over half the period of "
+                              f"{options.period} ps")
+            print(f"compare liberty: {name} differs by {gap:.2f} ps, its widest {widest:.2f} ps judged against half "
+                  f"the period of {options.period} ps")
             continue
         limit = options.hold_tolerance if group[2].startswith("hold") else options.tolerance
         if gap > worst:

@@ -41,3 +41,18 @@ synchroniser-fault: $(TOP_SPARE)/12_final.odb
 	  if [ $$status -ne 0 ] && [ $$faults -eq 12 ] && grep -q '^FLOORPLAN FAIL top: 12 faults$$' $(FIX_CHECKS)/synchroniser_fault.txt; then \
 	    echo "synchroniser fault: the check fails on the spare top as it must"; \
 	  else echo "synchroniser fault: the check did not fail on the six first stages alone"; exit 1; fi
+
+# the floorplan and chain check with the synchronisers' rule on the grade's top of release 1.2 is in
+# flow/mlse_top_950_fix/rules.mk (grade-synchroniser-fault). Here the bench run window_lowered of the mended grade's
+# vectors on release 1.1's rtl and bench, which keep the old window rule: the bench must fail on it
+WINDOW_FAULT := $(BUILD)/window_fault
+.PHONY: grade-window-fault
+grade-window-fault: $(FREEZE_SOURCE)/patched grade-fix-vectors
+	@mkdir -p $(WINDOW_FAULT)
+	tools/freeze_windows_sim.sh $(WINDOW_FAULT) mlse_tb 1 $(FREEZE_RTL) $(FREEZE_SOURCE)/tb/mlse_tb.sv \
+	  +test=window_lowered +cases=$(GRADE_FIX_CASES) +period_ns=$(GRADE_CLK_NS) > $(WINDOW_FAULT)/fault.txt 2>&1; \
+	  status=$$?; cat $(WINDOW_FAULT)/fault.txt; \
+	  if [ $$status -ne 0 ] && grep -q 'BENCH FAIL .*run window_lowered' $(WINDOW_FAULT)/sim.log \
+	    && ! grep -q 'BENCH PASS' $(WINDOW_FAULT)/sim.log; then \
+	    echo "window fault: window_lowered fails on release 1.1's rtl at $(GRADE_CLK_NS) ns as it must"; \
+	  else echo "window fault: window_lowered did not fail on release 1.1's rtl"; exit 1; fi

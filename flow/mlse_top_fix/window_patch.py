@@ -60,6 +60,7 @@ def main():
     parser.add_argument("routed", help="netlist of the routed top")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--slvt", action="store_true", help="gates of the patch in slvt, the flip-flops in lvt")
     options = parser.parse_args()
 
     try:
@@ -99,6 +100,8 @@ def main():
         cells = []
 
         def cell(name, master, pins):
+            if options.slvt:
+                master = master.replace("_ASAP7_75t_L", "_ASAP7_75t_SL")
             cells.append((PREFIX + name, master, [(pin, net) for pin, net in pins]))
 
         def net(name):

@@ -1,0 +1,1 @@
+source flow/mlse_top_fix/synchronisers.tcl
