@@ -274,3 +274,31 @@ Two faults of the released top were found after release 1.3 and are mended in re
      - An ECO stage makes the six first stages the plain flip-flops of the RTL and passes each chain link on to the stage's successor. The floorplan and chain check fails on a first stage that is a scan flip-flop or on a chain wherever the configuration names the first stages.
      - ``make fix-checks`` on the mended top; ``make synchroniser-fault`` on the spare top of release 1.3
      - closed: the mended top of run top-30 passes with 6 plain first stages on no chain; the check fails on the spare top on exactly the twelve faults of its six first stages
+
+Release 1.5 faults
+------------------
+
+The 950 MHz grade of release 1.2 kept both faults of release 1.4, since its top is release 1.1's with a speed ECO. Release 1.5 mends them in one ECO on the grade's top (the run record The fixes in the 950 MHz grade). No separate review of the change was held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W-3
+     - The grade's estimator is release 1.0's, so W-1's sequence cuts the window in the grade too. At 1.052 ns, with WINDOW_LOG2 lowered from 9 to 7 about 330 blocks into the fourth window, TAPS reads 72, 14, 5 before that window's end and 4,187 of the next 10,240 symbols are decided wrong. Release 1.4's bench run could not be written at 1.052 ns, since a TAPS read outlasts a window of 128 blocks at full rate.
+     - high
+     - Release 1.4's RTL in the grade's top, by release 1.4's window patch with slvt gates. The grade's vectors hold back the last beat of each short window of ``window_lowered`` until its read is done.
+     - the bench run ``window_lowered`` at 1.052 ns in the grade's sign-off and in CI; ``make grade-window-fault``, which runs it on release 1.1's RTL and must see it fail
+     - closed: the run fails on release 1.1's RTL (TAPS 72, 14, 5, 290 of 28,672 decisions after the window wrong) and passes in the sign-off of run top-32
+   * - W-4
+     - The grade's six first stages of the synchronisers are scan flip-flops on the top's chains, inherited from the released scan stage through release 1.1's top, as in W-2.
+     - high
+     - Release 1.4's synchronisers stage on the grade's top, with the floorplan and chain check's rule for the first stages.
+     - ``make grade-fix-checks`` on the mended grade; ``make grade-synchroniser-fault`` on the grade's top of release 1.2
+     - closed: the mended grade of run top-32 passes with 6 plain first stages on no chain; the check fails on the grade's top of release 1.2 on exactly the twelve faults of its six first stages

@@ -205,7 +205,7 @@ The stages between the entry and the exit register are closed inside the block (
 Scan
 ----
 
-Scan is full and mux-based, and the chains exist only in the layout. ``test_mode`` high switches the APB logic onto ``clk`` through a clock multiplexer and holds the reset synchronisers released. ``scan_en`` high shifts every chain. Shift runs at 100 MHz on ``clk``, with ``pclk`` held low. From release 1.4 on, the first stages of the synchronisers are plain flip-flops on no chain. Every chain ends on a register of ``clk``. In functional mode ``test_mode`` and ``scan_en`` must be held low. ``scan_en`` is still timed there, with the budget given under Clocks.
+Scan is full and mux-based, and the chains exist only in the layout. ``test_mode`` high switches the APB logic onto ``clk`` through a clock multiplexer and holds the reset synchronisers released. ``scan_en`` high shifts every chain. Shift runs at 100 MHz on ``clk``, with ``pclk`` held low. In releases 1.4 and 1.5 the first stages of the synchronisers are plain flip-flops on no chain. Every chain ends on a register of ``clk``. In functional mode ``test_mode`` and ``scan_en`` must be held low. ``scan_en`` is still timed there, with the budget given under Clocks.
 
 ===========================  ==============  ==============================  ========
 Chains                       Numbers         Flip-flops a chain              Run
@@ -213,9 +213,10 @@ Chains                       Numbers         Flip-flops a chain              Run
 40 in each tile              ``40t + i``     165 to 166                      tile-10
 20 of the top                320 to 339      274 to 276                      top-20
 20 of the top, release 1.4   320 to 339      272 to 278                      top-30
+20 of the top, release 1.5   320 to 339      272 to 278                      top-32
 ===========================  ==============  ==============================  ========
 
-Chain ``40t + i`` is chain ``i`` of tile ``t``. The longest chains hold 276 flip-flops (278 in release 1.4), so a full load takes as many shift cycles. Release 1.4 takes the six first stages of the synchronisers out of two chains and puts the four flip-flops of the window length into a third, so the tester's chain description of the top must follow it. The scan shift simulation of the routed top with the routed tile in each of its eight places passed through all 340 chains (runs top-19, top-20 and top-30). The hand-off holds the constraints of functional mode and scan shift, and capture has no mode of its own in them.
+Chain ``40t + i`` is chain ``i`` of tile ``t``. The longest chains hold 276 flip-flops (278 in releases 1.4 and 1.5), so a full load takes as many shift cycles. Releases 1.4 and 1.5 take the six first stages of the synchronisers out of two chains and put the four flip-flops of the window length into a third, so the tester's chain description of the top must follow them. The scan shift simulation of the routed top with the routed tile in each of its eight places passed through all 340 chains (runs top-19, top-20, top-30 and top-32). The hand-off holds the constraints of functional mode and scan shift, and capture has no mode of its own in them.
 
 APB
 ---
@@ -242,19 +243,19 @@ From release 1.1 on, CTRL bit 3 (FREEZE) holds the tables and the mode while TAP
 Speed grade of 950 MHz
 ----------------------
 
-Release 1.2 hands off a second grade of the same block, with ``clk`` at 1.052 ns (950 MHz) at SS, under ``build/handoff_1.2`` (``make grade-handoff``), with the same files as the other hand-offs. It takes the place of a copy at 850 MHz without a change to the chip's floorplan: both abstracts equal those of release 1.0 byte for byte, so the outline, every pin and the supply straps are as above, and the bump map, the clock entry and the APB side are unchanged. The grade's functional SDC gives ``clk`` its period of 1,052 ps and keeps every port budget of the block as at 850 MHz, since the neighbours' delays to the pins do not change with the grade. The crossings between ``pclk`` and ``clk`` are bounded by one period of ``clk``, 1,052 ps. The grade decides the same number of symbols a cycle, so it carries 950/850 times the symbol rate of a copy at 850 MHz.
+Release 1.2 hands off a second grade of the same block, with ``clk`` at 1.052 ns (950 MHz) at SS, under ``build/handoff_1.2`` (``make grade-handoff``), with the same files as the other hand-offs. Release 1.5 is that grade with the two fixes of release 1.4, under ``build/handoff_1.5`` (``make grade-fix-handoff``), and a chip at 950 MHz takes ``build/handoff_1.5/mlse_top``. It takes the place of a copy at 850 MHz without a change to the chip's floorplan: both abstracts equal those of release 1.0 byte for byte, so the outline, every pin and the supply straps are as above, and the bump map, the clock entry and the APB side are unchanged. The grade's functional SDC gives ``clk`` its period of 1,052 ps and keeps every port budget of the block as at 850 MHz, since the neighbours' delays to the pins do not change with the grade. The crossings between ``pclk`` and ``clk`` are bounded by one period of ``clk``, 1,052 ps. The grade decides the same number of symbols a cycle, so it carries 950/850 times the symbol rate of a copy at 850 MHz.
 
-==============================================  ==================================================  =================
-Timing of the grade at sign-off, 1.052 ns       Slack                                               Run
-==============================================  ==================================================  =================
-setup, SS                                       +21.8 ps                                            top-23
-hold, SS and FF                                 +4.9 ps at SS (shift), +5.9 ps at FF                top-23
-tile alone, setup at SS, hold at SS and FF      +11.8 ps, +10.4 ps and +1.5 ps                      tile-19
-both levels flat, setup at SS                   +4.2 ps                                             top-23
-both levels flat, hold at SS and FF             +11.4 ps and +2.1 ps                                top-23
-==============================================  ==================================================  =================
+==============================================  ===============================  ===============================
+Timing of the grade at sign-off, 1.052 ns       Release 1.2 (top-23, tile-19)    Release 1.5 (top-32, tile-19)
+==============================================  ===============================  ===============================
+setup, SS                                       +21.8 ps                         +21.8 ps
+hold, SS and FF                                 +4.9 ps (shift) and +5.9 ps      +5.1 ps (shift) and +5.9 ps
+tile alone, setup at SS, hold at SS and FF      +11.8, +10.4 and +1.5 ps         the same tile
+both levels flat, setup at SS                   +4.2 ps                          +4.2 ps
+both levels flat, hold at SS and FF             +11.4 and +2.1 ps                +11.4 and +2.1 ps
+==============================================  ===============================  ===============================
 
-The grade's clock tree is that of release 1.1, so its views give the same latencies as the table in Clocks within 1.1 ps (``clk`` mean of registers 325.5, 251.8 and 209.5 ps, max arc 354.3, 277.0 and 234.5 ps at SS, TT and FF). The power at the peak workload is 179.85 mW at TT, of which 161.20 mW is in the eight tiles (run top-23), so each rail carries 256.9 mA at 0.7 V. The worst tile drops 1.75% (``u_tile2``, VSS) at 1.25 times that power, and each level at the workload's power stays in its share (tile 0.46%, top 0.98%). The grade's views agree with flat timing within 3.3 ps for every port group at SS, TT and FF, and input hold of ``smp_*`` within 5.7 ps (``make top-950-checks``).
+The grade's clock tree is that of release 1.1, so its views give the same latencies as the table in Clocks within 1.1 ps (``clk`` mean of registers 325.5, 251.8 and 209.5 ps, max arc 354.3, 277.0 and 234.5 ps at SS, TT and FF). The power at the peak workload is 179.85 mW at TT, of which 161.20 mW is in the eight tiles (run top-23), so each rail carries 256.9 mA at 0.7 V. The worst tile drops 1.75% (``u_tile2``, VSS) at 1.25 times that power, and each level at the workload's power stays in its share (tile 0.46%, top 0.98%). The grade's views agree with flat timing within 3.3 ps for every port group at SS, TT and FF, and input hold of ``smp_*`` within 5.7 ps (``make top-950-checks``). Release 1.5 has the same power within 0.01 mW and the same worst tile drop, and its views agree with those of release 1.2 within 3.04 ps for every port group, while its ``clk`` asks for a high pulse of 75.5 ps at TT instead of 69.6 ps (the run record The fixes in the 950 MHz grade).
 
 Spare cells and metal-only changes
 ----------------------------------

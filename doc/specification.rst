@@ -103,10 +103,10 @@ Release 1.3 is the block of release 1.1 (FREEZE included) at 850 MHz with spare 
 
 The floorplan chapter gives the kinds, counts and spread of the spares (section Spare cells), and the integration notes the way a metal-only change uses them. The tile keeps its 52% utilisation with the spares counted, and pays for them with smaller drives off its critical paths. Decap fills the free sites where plain filler stood before. The requirements bound only the static drop, which decap does not change.
 
-Fixes of release 1.4
---------------------
+Fixes of releases 1.4 and 1.5
+-----------------------------
 
-Release 1.4 is the top of release 1.3 with two faults mended, in one ECO on its routed database, and the spare tile as released. A WINDOW_LOG2 lowered below the count of the window in progress takes effect from the next window, so every window divides its sums by the blocks that it holds (the interface specification, section APB registers). The six first stages of the register crossing's synchronisers are the plain flip-flops of the RTL on no chain. The outline, the pins and their order are release 1.0's, so the abstract equals the released one. Releases 1.0 to 1.3 and the 950 MHz grade keep both faults.
+Release 1.4 is the top of release 1.3 with two faults mended, in one ECO on its routed database, and the spare tile as released. A WINDOW_LOG2 lowered below the count of the window in progress takes effect from the next window, so every window divides its sums by the blocks that it holds (the interface specification, section APB registers). The six first stages of the register crossing's synchronisers are the plain flip-flops of the RTL on no chain. Release 1.5 makes the same two fixes in the 950 MHz grade's top of release 1.2, in one ECO on its routed database at 1,052 ps, with the grade's tile as released. In both, the outline, the pins and their order are release 1.0's, so the abstract equals the released one. Releases 1.0 to 1.3 keep both faults, and so does the grade of release 1.2.
 
 RTL freeze
 ----------
@@ -122,7 +122,7 @@ Commit   Change                                           Reason
          simulation only, with no change to the netlist   run checked the gating
 =======  ===============================================  ===============================================================
 
-Release 1.1 adds one change, which the RTL in ``rtl/`` does not carry. It is the patch ``eco/freeze.patch`` to the RTL, the model and the bench, applied to a copy under the build folder, and it reaches the layout as an ECO on the routed top of release 1.0 (the run record CTRL.FREEZE as an ECO). Release 1.4 adds ``eco/window.patch`` after it in the same way, as an ECO on the spare top of release 1.3 (the run record Window rule and synchronisers).
+Release 1.1 adds one change, which the RTL in ``rtl/`` does not carry. It is the patch ``eco/freeze.patch`` to the RTL, the model and the bench, applied to a copy under the build folder, and it reaches the layout as an ECO on the routed top of release 1.0 (the run record CTRL.FREEZE as an ECO). Release 1.4 adds ``eco/window.patch`` after it in the same way, as an ECO on the spare top of release 1.3 (the run record Window rule and synchronisers), and release 1.5 as an ECO on the grade's top of release 1.2 (the run record The fixes in the 950 MHz grade).
 
 =============  ============================================  ================================================================
 Release        Change                                        Reason
@@ -130,6 +130,9 @@ Release        Change                                        Reason
 1.1 (ECO)      CTRL.FREEZE holds the tables and the mode     request from chip integration: firmware must hold the tables
                while the estimates are still updated         during link bring-up and optical-path tests and still read the
                                                              estimates
+1.4 (ECO)      a lowered WINDOW_LOG2 takes over a window     failing test: a window cut short by a lowered WINDOW_LOG2 was
+               only while it holds fewer than 2^W blocks     divided by the lowered 2^W, so the taps and the tables built
+                                                             from them were wrong (bench run ``window_lowered``)
 =============  ============================================  ================================================================
 
 FREEZE is a register of its own on each side of the crossing (``freeze_apb``, ``freeze_clk``) rather than a wider CTRL register, so every released register keeps its name and the ECO patches only the logic that changes. The estimator samples it with the other configuration fields into ``freeze_snapshot`` at the window end, and the snapshot gates the start of the table writes and the flip. Three flip-flops are added, all in the top.

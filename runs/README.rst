@@ -62,6 +62,8 @@ top-27   mlse_top   1.1 patch   metal ECO    0 (+97.1)   0         0 (+6.6)   0 
 top-28   mlse_top   1.4 patch   ECO          not run     not run   not run    not run   not run   not read    Window rule and synchronisers
 top-29   mlse_top   1.4 patch   ECO          0 (+87.6)   0         0 (+6.6)   0         0         3,528.7     Window rule and synchronisers
 top-30   mlse_top   1.4 patch   ECO          0 (+87.7)   0         0 (+6.6)   0         0         3,528.7     Window rule and synchronisers
+top-31   mlse_top   1.4 patch   950 ECO      0 (+5.5)    0         0 (+6.7)   0         0         3,460.9     The fixes in the 950 MHz grade
+top-32   mlse_top   1.4 patch   950 ECO      0 (+13.6)   0         0 (+6.7)   0         0         3,460.9     The fixes in the 950 MHz grade
 =======  =========  ==========  ===========  ==========  ========  =========  ========  ========  ==========  ======================
 
 The area of a synthesis run is the netlist's cell area. That of a placed run includes the tap cells. The top's area is its own logic, with the tiles as black boxes. Run tile-0 was made on an uncommitted version of the RTL at five engines a tile, and is kept only for its cell count. Run tile-1 had the transmit-bus pins on M4 and M6 and tile-2 on M4 alone. Runs top-1 and top-2 are the top's flow on the views of tile-1 and tile-2, stopped at the floorplan and at scan stitching. Runs top-3 to top-10 are the top's flow through placement on the views of tile-2, and their overflow is the global route's total over capacity on all layers.
@@ -87,3 +89,5 @@ Runs tile-19 and top-23 were built again by one ``make signoff`` from an empty b
 Runs tile-21 to tile-24 and top-24 to top-27 are the spare cells of release 1.3: ECOs on the routed databases of tile-10 and top-20, on their RTL, synthesis and pins. Their figures are those of the flow's own timing on extracted wires after the last routing round, their overflow is that of the incremental global route, and their DRC count is the router's (top-25 ended with two markers). The area is the routed level's cell area without fill, the top's being its own cells. Tile-24 and top-27 are the rehearsals of a metal-only change on copies of tile-23 and top-26, which use spares that are already placed, so their area is that of the level they copy. Tile-23 and top-26 were built again, with the same DEF sha256 (``9d64d47b...`` and ``6cd2f2bc...``), by a ``make signoff`` from an empty build folder on the tree of commit c779c93 and by one on a clean clone of commit e0755c1, and the release runs of that commit (the sign-off command with the release bars on both spare levels) are recorded in Release 1.3, beside the hand-off's manifest (``release_1.3_manifest.txt``).
 
 Runs top-28 to top-30 are release 1.4: the window patch and the plain first stages of the synchronisers as one ECO on the routed database of the spare top (top-27 as make rebuilds it), with the RTL of release 1.1 and the patches ``eco/freeze.patch`` and ``eco/window.patch``. Top-28 stopped in the ECO stage on a patch of 820 copied cells. The figures of top-29 and top-30 are those of the final stage's own timing on extracted wires, their DRC count is the router's, and their area is top-27's with the patch's cells and the six smaller first stages.
+
+Runs top-31 and top-32 are release 1.5, timed at 1,052 ps: the window patch and the plain first stages of the synchronisers as one ECO on the routed database of the grade's top (top-23 as make rebuilds it), with the RTL of release 1.4 and the grade's tile of tile-19. Top-31 wrote the patch's gates in lvt and top-32 in slvt. Their figures are those of the final stage's own timing on extracted wires, their overflow is that of the ECO stage's incremental global route, and their DRC count the router's. The area is that of top-23 with the patch's 23 cells added and the six first stages made plain.

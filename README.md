@@ -1,10 +1,50 @@
 # Ophiolite-MLSE
 
-Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state reduction for an 800G optical DSP, in ASAP7 at 850 MHz. One block (`mlse_top`) decides every third 64-symbol block of one 106.25 Gb/s lane on 32 sequence engines in eight hardened tiles (`mlse_tile`, four engines each). Each engine runs a four-state trellis in full, reduced or DFE-aided mode, and a tail estimator at the top adapts the expected-level tables and picks the mode with hysteresis. A 512-bit transmit bus of another block passes through with a fixed latency of six cycles. Release 1.2 adds a speed grade at 950 MHz in the same outline and on the same pins, release 1.3 the 850 MHz block with spare cells at both levels for later fixes in the metal layers alone, and release 1.4 mends two faults of that block's top.
+Ophiolite-MLSE is a PAM4 maximum-likelihood sequence detector with dynamic state reduction for an 800G optical DSP, in ASAP7 at 850 MHz. One block (`mlse_top`) decides every third 64-symbol block of one 106.25 Gb/s lane on 32 sequence engines in eight hardened tiles (`mlse_tile`, four engines each). Each engine runs a four-state trellis in full, reduced or DFE-aided mode, and a tail estimator at the top adapts the expected-level tables and picks the mode with hysteresis. A 512-bit transmit bus of another block passes through with a fixed latency of six cycles. Release 1.2 adds a speed grade at 950 MHz in the same outline and on the same pins, release 1.3 the 850 MHz block with spare cells at both levels for later fixes in the metal layers alone, release 1.4 mends two faults of that block's top, and release 1.5 mends the same two faults in the 950 MHz grade's top.
 
 ![Routed top (run top-19): eight tiles, the spine between the rows, the transmit bus west to east](doc/layout.png)
 
 The picture is the routed top of run top-19, drawn by `make doc-image`.
+
+## Release 1.5
+
+Release 1.5 makes the two fixes of release 1.4 in the 950 MHz grade's top of release 1.2, in one ECO on its routed database at 1.052 ns, with the grade's tile as released (the run record The fixes in the 950 MHz grade):
+- A lowered WINDOW_LOG2 takes over a window only while it holds fewer than `2^W` blocks, so every window divides by exactly the blocks it holds (review row W-3). The RTL is release 1.4's, `eco/window.patch` after the release 1.1 patch.
+- The six first stages of the APB register crossing's synchronisers are the plain flip-flops of the RTL on no chain (review row W-4).
+
+The layout (`flow/mlse_top_950_fix`) writes release 1.4's window patch from the grade's routed netlist with its 19 gates in slvt, places and routes it with release 1.1's ECO stage at the grade's period, makes the six first stages plain with release 1.4's synchronisers stage, and fills the top with plain filler as the grade's final stage does. The mended grade is signed off by `signoff/mlse_top_950_fix.toml`, with the grade's locked limits, a `[frozen]` table on the grade's top and goals on the ECO's size. Its bench runs on vectors written at 1.052 ns by release 1.4's generator with the grade's patch and `eco/grade_window.patch`, which holds the last beat of each short window of `window_lowered` until its TAPS read is done, since at 1.052 ns the read outlasts a window of 128 blocks at full rate.
+
+Which releases carry each fix: release 1.4 (850 MHz) and release 1.5 (950 MHz) carry both. Releases 1.0 to 1.3 and the grade of release 1.2 keep the old window rule and the scanned first stages, and their layouts rebuild as released; the chip takes the hand-offs of releases 1.4 (`build/handoff_1.4`) and 1.5 (`build/handoff_1.5`). Every earlier ECO is part of one of the mended tops, so none has left the build. The rehearsal of a metal-only change of release 1.3 (`make tile-rehearsal-signoff`, `make top-rehearsal-signoff`) is not part of releases 1.4 and 1.5; it stays outside `make signoff` and CI and runs on the spare levels that commit e0755c1 builds (the run record Spare cells).
+
+Release 1.5 is commit 5465f1e, whose working build gave the figures below: the sign-off of the mended grade on the layout of run top-32 and `make grade-fix-checks` on it, beside those of release 1.2.
+
+| Target | Specification | Release 1.5 (mended grade, run top-32) | Release 1.2 (grade, run top-23) |
+|---|---|---|---|
+| Clock period at SS | 1.052 ns | 1.052 ns | 1.052 ns |
+| Setup at SS, 5% OCV, 28 ps uncertainty | met | top +21.8 ps (the window patch's path not among the ten worst); flat across both levels +4.2 ps | top +21.8 ps; flat +4.2 ps |
+| Hold at SS and FF, 8 ps uncertainty | met | top +5.1 ps at SS (a shift link), +5.9 ps at FF; flat +11.4 ps at SS, +2.1 ps at FF | top +4.9 and +5.9 ps; flat +11.4 and +2.1 ps |
+| Decided symbols a cycle | at least 21 | 25.6 at full input rate | 25.6 |
+| Transmit-bus latency | at most 7 cycles | 6 | 6 |
+| Static IR drop in every tile at 1.25 times the grade's workload power | at most 3% a rail | worst 1.75% (`u_tile2`, VSS); top at 1x 0.98% | 1.75%; top 0.98% |
+| SLVT share of the top's cells | at most 28% | 4.8% (1,090 of 22,558) | 4.8% (1,071 of 22,535) |
+| Scan chains of the top | at most 300 flip-flops | 20 chains of 272 to 278, all 340 shifted; the 6 first stages on none | 274 to 276, the 6 first stages on chains |
+| Estimates of a window cut by a lowered WINDOW_LOG2 (bench run `window_lowered` at 1.052 ns) | taps of the channel, no decision error | every window end within 2 quarter LSB of 31, 6, 2; 28,672 decisions equal to the sent symbols | 72, 14, 5 after the cut; 4,187 of 10,240 symbols wrong in the window, 290 of 28,672 after it (release 1.1 RTL) |
+| Pins, pin order, outline, placement and clock tree against release 1.2 | kept, LEF equal | 0 changes beyond the four new flip-flops as sinks of an existing leaf; LEF equal to release 1.0's | |
+| Size of the ECO (goals) | added 23, removed 0, moved 0, resized 6, nets 1,000 | 23, 0, 0, 6 and 76 | |
+| Clock arrival at the released registers | as released, within 5 ps | within 4.47 ps at SS and 3.91 ps at FF | |
+| Top's views against release 1.2 | LEF equal, every port within the view check's tolerances | LEF equal; every port group within 3.04 ps; `clk` minimum period 1,038.4, 775.4 and 642.6 ps at SS, TT and FF under the 1,052 ps period; `clk` high pulse 75.5 ps at TT, under half the period | minimum period 1,038.4, 753.0 and 602.7 ps; high pulse 69.6 ps at TT |
+| Power at the peak workload, TT | | block 179.86 mW | 179.85 mW |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers beyond stock, no open or short | the same |
+| Testbench mutants, main and control draws; coverage, lines and branches | 85% and 70%; 90% | 28/30 and 17/20; 100% and 99.2% | 28/30 and 17/20; 100% and 100% |
+
+Closed in release 1.5: both faults in the grade's top, with the bench run `window_lowered` written at 1.052 ns, which fails on the RTL of release 1.1 (`make grade-window-fault`) and passes on release 1.4's; the synchronisers' rule on the grade, which fails on the grade's top of release 1.2 (`make grade-synchroniser-fault`) and passes on the mended grade; the ECO on the grade's top with SIGNOFF PASS of `mlse_top_950_fix` (30 checks) and every own check (`make grade-fix-checks`); its hand-off under `build/handoff_1.5` (`make grade-fix-handoff`).
+
+Open, and weaknesses of release 1.5:
+- CI builds no top layout, so the synchronisers' rule runs on the grade's top only in `make signoff`.
+- The high pulse that the mended grade's typical view asks of `clk` is 5.8 ps wider than release 1.2's, since the four new flip-flops and the ECO's routes slowed the clock slew on the estimator's leaf from 47.7 to 53.5 ps at TT. The hand-off judges each clock's minimum pulse width against half the period, not against release 1.2's views.
+- Release 1.1's ECO stage moved clock arrivals on the estimator's leaves by up to 4.47 ps at SS, against a tolerance of 5 ps.
+- The final stage of the mended grade repeats the released top's but for the database that it reads, and its rules repeat those of the mended top with other folders (`duplicates` lists them).
+- The aimed FREEZE window ends were traced on release 1.1's RTL only; the mended grade's vectors of those runs are the same bytes.
 
 ## Release 1.4
 
@@ -14,9 +54,7 @@ Release 1.4 mends two faults of the top of release 1.3 in one ECO on its routed 
 
 The RTL, model and bench changes are `eco/window.patch`, which make applies after the release 1.1 patch to a copy under `build/mlse_top_fix`, and `rtl/`, the bench and the layout scripts of the earlier releases stay as they are. The layout (`flow/mlse_top_fix`) puts the window patch (19 gates and the four flip-flops of the window length) into the spare top with release 1.1's ECO stage, makes the six first stages plain and passes their chain links on, and fills and checks the top as the spare top's final stage does. The mended top is signed off by `signoff/mlse_top_fix.toml`, with the locked limits of the top, a `[frozen]` table on the spare top and goals on the ECO's size.
 
-Only release 1.4 carries either fix. Releases 1.0 to 1.3 and the 950 MHz grade of release 1.2 keep the old window rule and the scanned first stages, and their layouts rebuild as released. Every earlier ECO is part of the mended top (release 1.1's patch and ECO stage, and release 1.3's spare top), so none has left the build. The rehearsal of a metal-only change of release 1.3 (`make tile-rehearsal-signoff`, `make top-rehearsal-signoff`) is not part of release 1.4; it stays outside `make signoff` and CI and runs on the spare levels that commit e0755c1 builds (the run record Spare cells).
-
-Release 1.4 is commit 426e54c. On a clean clone of it, with an empty build folder, `make signoff` rebuilt releases 1.0 to 1.3 (the seven released routed DEFs, both spare levels now among them, equal to their checksums), made the mended top and signed off all eight configurations: SIGNOFF PASS for `mlse_tile` (28 checks), `mlse_tile_950` (29), `mlse_tile_spare` (29), `mlse_top_950` (31), `mlse_top` (30), `mlse_top_freeze` (31), `mlse_top_spare` (31) and `mlse_top_fix` (31), with every own check and the five hand-offs passing. It ended with exit status 0 after 115 minutes, with `make ci` beside it for its first 30. The mended top's routed DEF is that of run top-30, and the release bars passed on it in the working build and again on the clean build (31 checks, nothing open). The record is in `runs/` (Window rule and synchronisers, and Release 1.4). Later commits change documents and records only.
+Release 1.4 is commit 426e54c. On a clean clone of it, with an empty build folder, `make signoff` rebuilt releases 1.0 to 1.3 (the seven released routed DEFs, both spare levels now among them, equal to their checksums), made the mended top and signed off all eight configurations: SIGNOFF PASS for `mlse_tile` (28 checks), `mlse_tile_950` (29), `mlse_tile_spare` (29), `mlse_top_950` (31), `mlse_top` (30), `mlse_top_freeze` (31), `mlse_top_spare` (31) and `mlse_top_fix` (31), with every own check and the five hand-offs passing. It ended with exit status 0 after 115 minutes, with `make ci` beside it for its first 30. The mended top's routed DEF is that of run top-30, and the release bars passed on it in the working build and again on the clean build (31 checks, nothing open). The record is in `runs/` (Window rule and synchronisers, and Release 1.4). The commits after it up to release 1.5 change documents and records only, and release 1.5 leaves the mended top's routed DEF as it was (its checksum is now among the released ones).
 
 The figures below come from the sign-off of the mended top on the layout of run top-30 and from `make fix-checks` on it, beside those of release 1.3.
 
@@ -43,10 +81,9 @@ The branch coverage of the patched top is below release 1.1's because the estima
 Closed: both faults in the RTL, the model, the bench and the documents; the bench run `window_lowered`, which fails on the RTL of release 1.1 and passes on the patched RTL; the chain check's rule for the first stages of the synchronisers, which fails on the spare top of release 1.3 (`make synchroniser-fault`); the ECO on the spare top with SIGNOFF PASS of `mlse_top_fix` (30 checks) and every own check of the mended top (`make fix-checks`); its hand-off under `build/handoff_1.4` (`make fix-handoff`).
 
 Open, and weaknesses of release 1.4:
-- The released scan stage of the top still swaps and chains every flip-flop with a scan twin, since the layout scripts of releases 1.0 to 1.3 stay as they are. A new run of the top from synthesis would need the synchronisers stage of release 1.4 as well.
+- The released scan stage of the top still swaps and chains every flip-flop with a scan twin, since the layout scripts of releases 1.0 to 1.3 stay as they are. A new run of the top from synthesis would need the synchronisers stage of release 1.4 as well. The same holds for the grade of release 1.5.
 - Release 1.1's ECO stage, which places the window patch, does not hold the clock nets' wiring, and the estimator's registers are clocked up to 3.88 ps later at SS than in release 1.3.
 - The estimator's saturations are left in the RTL though no window can reach them, so their branches stay uncovered.
-- The 950 MHz grade keeps both faults, and `window_lowered` cannot be written at 1.052 ns, as `freeze_hold` cannot.
 - The final stage of the mended top repeats the spare top's but for the database that it reads.
 - The window patch leads the top's worst internal path, and the minimum period of its views at TT and FF is 45 and 59 ps longer than release 1.3's. The hand-off judges it against the clock period, not against release 1.3's views.
 
@@ -173,6 +210,8 @@ Closed in release 1.3: spare cells at both levels of the 850 MHz block, with the
 
 Closed in release 1.4: the window rule and the plain first stages of the synchronisers in the RTL, the model, the bench, the checks and the documents, with the mended top signed off and handed off (section Release 1.4); the interface specification's figures for when an APB reset reaches the `clk` side, when STATUS.MODE and STATUS.BANK change, which decision beats a core reset lets out, when each kind of write completes, how long the first access after an APB reset waits and a cancelled clear of STATUS.FALLBACK, each measured in simulation over the phase between the clocks. Its open items are listed in section Release 1.4.
 
+Closed in release 1.5: the window rule and the plain first stages of the synchronisers in the 950 MHz grade's top, with `window_lowered` written at 1.052 ns, the mended grade signed off and handed off, and the interface specification's and integration notes' sentences on a cancelled clear of STATUS.FALLBACK, the first access after an APB reset and the hand-off that the chip takes (section Release 1.5). Its open items are listed there.
+
 Open, and weaknesses:
 - `make signoff` took 115 minutes on a clean clone of commit 426e54c (release 1.4), with `make ci` beside it for its first 30 minutes. Its tops' sign-offs run one after the other, because two of them beside the tiles' ran the machine out of memory. The release runs of the tile and the ECO'd top of release 1.1, of the grade and of the spare levels were not repeated on commit 426e54c, whose routed DEFs of those levels are the released ones.
 - The grade's tile has 11.8 ps of setup at SS on the path-metric recursion, with every cell of its worst path slvt and 27.7% of its cells slvt against the 28% allowed, so no lever is left there without a change of the loop's RTL. The router's timer reads the tile 9 to 11 ps worse than sign-off, and flat timing on the router's own gate model reads -2.7 ps inside a tile, where the sign-off's model, which the flat check follows, reads +4.2 ps.
@@ -196,9 +235,9 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the lock, design, bench, coverage and mutant checks of the mended top of release 1.4 on its patched copy (`make fix-source`), whose RTL holds release 1.1's patch too, the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine, and 27 minutes on a clean clone of commit 85277b7 with nothing beside it. The patched tops' mutant runs make it longer than the 20 minutes aimed at. With those of both patched tops it took 45 minutes on a clean clone of commit ecaa3f0 beside two sign-off runs, so release 1.1's patched top now gets its coverage and mutants in `make signoff` alone, and `make ci` then took 30 minutes on a clean clone of commit 3043960 beside a `make signoff`, and 29 minutes on one of commit 438b35d beside a sign-off run.
+It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the lock, design, bench, coverage and mutant checks of the mended top of release 1.4 on its patched copy (`make fix-source`), whose RTL holds release 1.1's patch too, the lock, design and bench checks of the mended grade of release 1.5 on its own vectors at 1.052 ns (the RTL of release 1.4, so its coverage and mutants run in `make signoff`), `window_lowered` at 1.052 ns on release 1.1's RTL, which must fail (`make grade-window-fault`), the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine, and 27 minutes on a clean clone of commit 85277b7 with nothing beside it. The patched tops' mutant runs make it longer than the 20 minutes aimed at. With those of both patched tops it took 45 minutes on a clean clone of commit ecaa3f0 beside two sign-off runs, so release 1.1's patched top now gets its coverage and mutants in `make signoff` alone, and `make ci` then took 30 minutes on a clean clone of commit 3043960 beside a `make signoff`, and 29 minutes on one of commit 438b35d beside a sign-off run.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). Beside these it makes the 950 MHz grade: the tile's speed ECO on the released tile, the top's on the ECO'd top, both levels' GDS and views, their sign-off, the grade's own checks (`make top-950-checks`) and its hand-off under `build/handoff_1.2` (`make grade-handoff`). It makes the spare levels of release 1.3 too: the spare tile on the released tile and the spare top on the ECO'd top, their GDS, views and sign-off, every own check of both (`make top-spare-checks`, which runs `make tile-spare-checks`, and `make spare-faults`) and their hand-off under `build/handoff_1.3` (`make spare-handoff`). It then makes the mended top of release 1.4 on the spare top (the patched copy, the window patch, the ECO and synchronisers stages, fill, GDS and views), signs it off, runs its own checks (`make fix-checks`) and the synchronisers' rule on the spare top (`make synchroniser-fault`), and writes its hand-off under `build/handoff_1.4` (`make fix-handoff`). The two tiles' sign-offs run side by side with the tops' layouts, the spare tile's beside the grade's top, and then the sign-offs of the top of release 1.0, the ECO'd top, the spare top and the mended top one after the other, each beside the checks of the one before, since a sign-off of a tile took up to 16 GB and one of a top up to 20 GB of the machine's 47 GB. Last, `make released-checksums` compares the routed DEF of every released level with the checksum that its release recorded (`runs/released_defs.sha256`) and fails on any difference. Each hand-off GDS carries as its stream date the time of the last commit that changed its level's layout inputs, and its pictures no time, so two builds hand off the same bytes and a commit of documents alone leaves them as they were. It took 115 minutes on a clean clone of commit 426e54c, with `make ci` beside it for its first 30 minutes (the record Release 1.4). It ran out of memory with four sign-offs side by side, two of them of a top, before the lanes were ordered so. `make release` then runs the sign-off command with the release bars on the tile and the ECO'd top of release 1.1, on both levels of the grade, on both spare levels and on the mended top, and `make release-1.0` on both levels of release 1.0. `make tile-rehearsal-signoff` and `make top-rehearsal-signoff` build and sign off the rehearsal of a metal-only change on a copy of each spare level. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). Beside these it makes the 950 MHz grade: the tile's speed ECO on the released tile, the top's on the ECO'd top, both levels' GDS and views, their sign-off, the grade's own checks (`make top-950-checks`) and its hand-off under `build/handoff_1.2` (`make grade-handoff`). It makes the spare levels of release 1.3 too: the spare tile on the released tile and the spare top on the ECO'd top, their GDS, views and sign-off, every own check of both (`make top-spare-checks`, which runs `make tile-spare-checks`, and `make spare-faults`) and their hand-off under `build/handoff_1.3` (`make spare-handoff`). It then makes the mended top of release 1.4 on the spare top (the patched copy, the window patch, the ECO and synchronisers stages, fill, GDS and views), signs it off, runs its own checks (`make fix-checks`) and the synchronisers' rule on the spare top (`make synchroniser-fault`), and writes its hand-off under `build/handoff_1.4` (`make fix-handoff`). Last it makes the mended grade of release 1.5 on the grade's top (the window patch, the ECO and synchronisers stages, fill, GDS, views and vectors), signs it off, runs its own checks (`make grade-fix-checks`), the synchronisers' rule on the grade's top (`make grade-synchroniser-fault`) and `window_lowered` on release 1.1's RTL (`make grade-window-fault`), and writes its hand-off under `build/handoff_1.5` (`make grade-fix-handoff`). The two tiles' sign-offs run side by side with the tops' layouts, the spare tile's beside the grade's top, and then the sign-offs of the top of release 1.0, the ECO'd top, the spare top, the mended top and the mended grade one after the other, each beside the checks of the one before, since a sign-off of a tile took up to 16 GB and one of a top up to 20 GB of the machine's 47 GB. Last, `make released-checksums` compares the routed DEF of every released level with the checksum that its release recorded (`runs/released_defs.sha256`) and fails on any difference. Each hand-off GDS carries as its stream date the time of the last commit that changed its level's layout inputs, and its pictures no time, so two builds hand off the same bytes and a commit of documents alone leaves them as they were. It took 115 minutes on a clean clone of commit 426e54c, with `make ci` beside it for its first 30 minutes (the record Release 1.4). It ran out of memory with four sign-offs side by side, two of them of a top, before the lanes were ordered so. `make release` then runs the sign-off command with the release bars on the tile and the ECO'd top of release 1.1, on both levels of the grade, on both spare levels, on the mended top and on the mended grade, and `make release-1.0` on both levels of release 1.0. `make tile-rehearsal-signoff` and `make top-rehearsal-signoff` build and sign off the rehearsal of a metal-only change on a copy of each spare level. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off and is configured in `signoff/`. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. ASAP7 comes from the installed OpenROAD flow's platform folder.
 
@@ -208,11 +247,11 @@ The project needs the installed sign-off command `signoff`, which is the project
 |---|---|
 | `doc/` | specification, interface, detection algorithm, floorplan, design review, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file, as frozen for release 1.0 |
-| `eco/` | the patch of release 1.1 to the RTL, the model and the bench, and the grade's patch to the vectors' generator on the patched copy |
+| `eco/` | the patches of releases 1.1 and 1.4 to the RTL, the model and the bench, and the grade's patches to the vectors' generator on the patched copies |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/`, `tests/` | testbench, generated vectors, four-state reset check, the FREEZE window trace, the bad copies of a spare layout |
 | `constraints/` | SDC by level and mode |
-| `flow/` | layout scripts of the tile and the top, the ECO of release 1.1 on the top, the speed ECOs of the 950 MHz grade on both levels, the spare levels of release 1.3 and the rehearsal of a metal-only change on each |
+| `flow/` | layout scripts of the tile and the top, the ECO of release 1.1 on the top, the speed ECOs of the 950 MHz grade on both levels, the spare levels of release 1.3 and the rehearsal of a metal-only change on each, and the mended tops of releases 1.4 and 1.5 |
 | `signoff/` | sign-off configurations, the specification's limits, the drop analyses' feed points |
 | `scripts/` | floorplan, SLVT, scan shift, flat timing and view checks, drop maps and the drop of every tile, LEF against GDS, hand-off manifest and GDS dates, the ECO's comparisons of views and clock arrivals and its picture, the spare check, the spare list, the held nets' wiring against a released DEF and which nets a DRC run drew |
 | `runs/` | run table and run records |
