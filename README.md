@@ -16,7 +16,7 @@ The layout (`flow/mlse_top_950_fix`) writes release 1.4's window patch from the 
 
 Which releases carry each fix: release 1.4 (850 MHz) and release 1.5 (950 MHz) carry both. Releases 1.0 to 1.3 and the grade of release 1.2 keep the old window rule and the scanned first stages, and their layouts rebuild as released; the chip takes the hand-offs of releases 1.4 (`build/handoff_1.4`) and 1.5 (`build/handoff_1.5`). Every earlier ECO is part of one of the mended tops, so none has left the build. The rehearsal of a metal-only change of release 1.3 (`make tile-rehearsal-signoff`, `make top-rehearsal-signoff`) is not part of releases 1.4 and 1.5; it stays outside `make signoff` and CI and runs on the spare levels that commit e0755c1 builds (the run record Spare cells).
 
-Release 1.5 is commit 5465f1e, whose working build gave the figures below: the sign-off of the mended grade on the layout of run top-32 and `make grade-fix-checks` on it, beside those of release 1.2.
+Release 1.5 is commit 5465f1e. On a clean clone of it, with an empty build folder, `make signoff` rebuilt releases 1.0 to 1.4 (the eight released routed DEFs, release 1.4's mended top now among them, equal to their checksums), made the mended grade and signed off all nine configurations: SIGNOFF PASS for `mlse_tile` (28 checks), `mlse_tile_950` (29), `mlse_tile_spare` (29), `mlse_top_950` (31), `mlse_top` (30), `mlse_top_freeze` (31), `mlse_top_spare` (31), `mlse_top_fix` (31) and `mlse_top_950_fix` (31), with every own check and the six hand-offs passing. It ended with exit status 0 after 156 minutes, with `make ci` and the release run beside it for part of it. The mended grade's routed DEF is that of run top-32, on which the record row was written and the release bars passed (31 checks, nothing open). The record is in `runs/` (The fixes in the 950 MHz grade, and Release 1.5). Later commits change documents and records only. The figures below come from the sign-off of the mended grade on the layout of run top-32 and from `make grade-fix-checks` on it, beside those of release 1.2.
 
 | Target | Specification | Release 1.5 (mended grade, run top-32) | Release 1.2 (grade, run top-23) |
 |---|---|---|---|
@@ -213,7 +213,7 @@ Closed in release 1.4: the window rule and the plain first stages of the synchro
 Closed in release 1.5: the window rule and the plain first stages of the synchronisers in the 950 MHz grade's top, with `window_lowered` written at 1.052 ns, the mended grade signed off and handed off, and the interface specification's and integration notes' sentences on a cancelled clear of STATUS.FALLBACK, the first access after an APB reset and the hand-off that the chip takes (section Release 1.5). Its open items are listed there.
 
 Open, and weaknesses:
-- `make signoff` took 115 minutes on a clean clone of commit 426e54c (release 1.4), with `make ci` beside it for its first 30 minutes. Its tops' sign-offs run one after the other, because two of them beside the tiles' ran the machine out of memory. The release runs of the tile and the ECO'd top of release 1.1, of the grade and of the spare levels were not repeated on commit 426e54c, whose routed DEFs of those levels are the released ones.
+- `make signoff` took 156 minutes on a clean clone of commit 5465f1e (release 1.5), with `make ci` and a release run beside it, against 115 minutes on one of commit 426e54c (release 1.4). Its tops' sign-offs run one after the other, because two of them beside the tiles' ran the machine out of memory. The release runs of the tile and the ECO'd top of release 1.1, of the grade, of the spare levels and of the mended top were not repeated on commit 5465f1e, whose routed DEFs of those levels are the released ones.
 - The grade's tile has 11.8 ps of setup at SS on the path-metric recursion, with every cell of its worst path slvt and 27.7% of its cells slvt against the 28% allowed, so no lever is left there without a change of the loop's RTL. The router's timer reads the tile 9 to 11 ps worse than sign-off, and flat timing on the router's own gate model reads -2.7 ps inside a tile, where the sign-off's model, which the flat check follows, reads +4.2 ps.
 - The grade's tile meets hold at FF by 1.5 ps in its sign-off and by 2.1 ps in flat timing (scan links between engines).
 - The grade's bench runs took 46 to 47 s, over the sign-off command's 40 s warning. Its aimed FREEZE window ends were traced in a zero-delay RTL simulation with a probe that is not kept (the run record The 950 MHz speed grade).
@@ -235,9 +235,9 @@ The test command, which `.ci/run` calls on a clean checkout, is
 
     make ci
 
-It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the lock, design, bench, coverage and mutant checks of the mended top of release 1.4 on its patched copy (`make fix-source`), whose RTL holds release 1.1's patch too, the lock, design and bench checks of the mended grade of release 1.5 on its own vectors at 1.052 ns (the RTL of release 1.4, so its coverage and mutants run in `make signoff`), `window_lowered` at 1.052 ns on release 1.1's RTL, which must fail (`make grade-window-fault`), the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine, and 27 minutes on a clean clone of commit 85277b7 with nothing beside it. The patched tops' mutant runs make it longer than the 20 minutes aimed at. With those of both patched tops it took 45 minutes on a clean clone of commit ecaa3f0 beside two sign-off runs, so release 1.1's patched top now gets its coverage and mutants in `make signoff` alone, and `make ci` then took 30 minutes on a clean clone of commit 3043960 beside a `make signoff`, and 29 minutes on one of commit 438b35d beside a sign-off run.
+It runs the model's own tests, the check that every folder of vectors matches its generator, the four-state reset check, the sign-off command's lock, design, bench, coverage and mutant checks at both levels, its lock, design and bench checks on the patched top of release 1.1 (`make freeze-source` applies the patch to a copy first), the lock, design and bench checks of both levels of the 950 MHz grade on its own vectors (the same RTL and bench, so their coverage and mutants are not run twice), the aimed FREEZE window ends at both periods (`make freeze-windows`), the lock and design checks of both spare levels of release 1.3 (the same RTL and bench again), the lock, design, bench, coverage and mutant checks of the mended top of release 1.4 on its patched copy (`make fix-source`), whose RTL holds release 1.1's patch too, the lock, design and bench checks of the mended grade of release 1.5 on its own vectors at 1.052 ns (the RTL of release 1.4, so its coverage and mutants run in `make signoff`), `window_lowered` at 1.052 ns on release 1.1's RTL, which must fail (`make grade-window-fault`), the tile's layout flow through placement, the equivalence of the placed tile with its RTL, the early sign-off checks of both levels, and the floorplan and SLVT checks of the placed tile. It took 39 minutes on a clean clone of commit e0755c1, beside two sign-off runs and, later, a `make signoff` on the same machine, and 27 minutes on a clean clone of commit 85277b7 with nothing beside it. The patched tops' mutant runs make it longer than the 20 minutes aimed at. With those of both patched tops it took 45 minutes on a clean clone of commit ecaa3f0 beside two sign-off runs, so release 1.1's patched top now gets its coverage and mutants in `make signoff` alone, and `make ci` then took 30 minutes on a clean clone of commit 3043960 beside a `make signoff`, and 29 minutes on one of commit 438b35d beside a sign-off run. With the mended grade's bench and `make grade-window-fault` it took 35 minutes on a clean clone of commit 5465f1e, through `.ci/run` with an empty home, beside a `make signoff`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). Beside these it makes the 950 MHz grade: the tile's speed ECO on the released tile, the top's on the ECO'd top, both levels' GDS and views, their sign-off, the grade's own checks (`make top-950-checks`) and its hand-off under `build/handoff_1.2` (`make grade-handoff`). It makes the spare levels of release 1.3 too: the spare tile on the released tile and the spare top on the ECO'd top, their GDS, views and sign-off, every own check of both (`make top-spare-checks`, which runs `make tile-spare-checks`, and `make spare-faults`) and their hand-off under `build/handoff_1.3` (`make spare-handoff`). It then makes the mended top of release 1.4 on the spare top (the patched copy, the window patch, the ECO and synchronisers stages, fill, GDS and views), signs it off, runs its own checks (`make fix-checks`) and the synchronisers' rule on the spare top (`make synchroniser-fault`), and writes its hand-off under `build/handoff_1.4` (`make fix-handoff`). Last it makes the mended grade of release 1.5 on the grade's top (the window patch, the ECO and synchronisers stages, fill, GDS, views and vectors), signs it off, runs its own checks (`make grade-fix-checks`), the synchronisers' rule on the grade's top (`make grade-synchroniser-fault`) and `window_lowered` on release 1.1's RTL (`make grade-window-fault`), and writes its hand-off under `build/handoff_1.5` (`make grade-fix-handoff`). The two tiles' sign-offs run side by side with the tops' layouts, the spare tile's beside the grade's top, and then the sign-offs of the top of release 1.0, the ECO'd top, the spare top, the mended top and the mended grade one after the other, each beside the checks of the one before, since a sign-off of a tile took up to 16 GB and one of a top up to 20 GB of the machine's 47 GB. Last, `make released-checksums` compares the routed DEF of every released level with the checksum that its release recorded (`runs/released_defs.sha256`) and fails on any difference. Each hand-off GDS carries as its stream date the time of the last commit that changed its level's layout inputs, and its pictures no time, so two builds hand off the same bytes and a commit of documents alone leaves them as they were. It took 115 minutes on a clean clone of commit 426e54c, with `make ci` beside it for its first 30 minutes (the record Release 1.4). It ran out of memory with four sign-offs side by side, two of them of a top, before the lanes were ordered so. `make release` then runs the sign-off command with the release bars on the tile and the ECO'd top of release 1.1, on both levels of the grade, on both spare levels, on the mended top and on the mended grade, and `make release-1.0` on both levels of release 1.0. `make tile-rehearsal-signoff` and `make top-rehearsal-signoff` build and sign off the rehearsal of a metal-only change on a copy of each spare level. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on the tile and then on the top of release 1.0, the project's own checks (four-state reset, floorplan and SLVT at both levels, scan shift through every chain at both levels, flat timing at SS and FF, the top's Liberty views against flat timing at SS, TT and FF) and `make handoff`, which collects each level's GDS, LEF, Liberty of the three corners, netlist, SPEF, SDC of both modes and drop maps under `build/handoff`, checks each LEF against its GDS, tabulates the drop of every tile at 1.25 times the workload's power and writes a manifest. It then makes the ECO of release 1.1 on the released top (the patched synthesis, the ECO stage, fill, GDS and views), signs off the ECO'd top, runs every own check on it with the clock arrival against the released top (`make freeze-checks`), and writes its hand-off beside the released tile's views under `build/handoff_1.1` (`make freeze-handoff`). Beside these it makes the 950 MHz grade: the tile's speed ECO on the released tile, the top's on the ECO'd top, both levels' GDS and views, their sign-off, the grade's own checks (`make top-950-checks`) and its hand-off under `build/handoff_1.2` (`make grade-handoff`). It makes the spare levels of release 1.3 too: the spare tile on the released tile and the spare top on the ECO'd top, their GDS, views and sign-off, every own check of both (`make top-spare-checks`, which runs `make tile-spare-checks`, and `make spare-faults`) and their hand-off under `build/handoff_1.3` (`make spare-handoff`). It then makes the mended top of release 1.4 on the spare top (the patched copy, the window patch, the ECO and synchronisers stages, fill, GDS and views), signs it off, runs its own checks (`make fix-checks`) and the synchronisers' rule on the spare top (`make synchroniser-fault`), and writes its hand-off under `build/handoff_1.4` (`make fix-handoff`). Last it makes the mended grade of release 1.5 on the grade's top (the window patch, the ECO and synchronisers stages, fill, GDS, views and vectors), signs it off, runs its own checks (`make grade-fix-checks`), the synchronisers' rule on the grade's top (`make grade-synchroniser-fault`) and `window_lowered` on release 1.1's RTL (`make grade-window-fault`), and writes its hand-off under `build/handoff_1.5` (`make grade-fix-handoff`). The two tiles' sign-offs run side by side with the tops' layouts, the spare tile's beside the grade's top, and then the sign-offs of the top of release 1.0, the ECO'd top, the spare top, the mended top and the mended grade one after the other, each beside the checks of the one before, since a sign-off of a tile took up to 16 GB and one of a top up to 20 GB of the machine's 47 GB. Last, `make released-checksums` compares the routed DEF of every released level with the checksum that its release recorded (`runs/released_defs.sha256`) and fails on any difference. Each hand-off GDS carries as its stream date the time of the last commit that changed its level's layout inputs, and its pictures no time, so two builds hand off the same bytes and a commit of documents alone leaves them as they were. It took 156 minutes on a clean clone of commit 5465f1e, with `make ci` and a release run beside it (the record Release 1.5). It ran out of memory with four sign-offs side by side, two of them of a top, before the lanes were ordered so. `make release` then runs the sign-off command with the release bars on the tile and the ECO'd top of release 1.1, on both levels of the grade, on both spare levels, on the mended top and on the mended grade, and `make release-1.0` on both levels of release 1.0. `make tile-rehearsal-signoff` and `make top-rehearsal-signoff` build and sign off the rehearsal of a metal-only change on a copy of each spare level. `make tile-place`, `make top-place`, `make freeze-eco` and the other stage targets build each level stage by stage under `build/`, which is best made a link to a folder outside the checkout, and a stage is made again only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off and is configured in `signoff/`. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed in `tools/README.rst`. ASAP7 comes from the installed OpenROAD flow's platform folder.
 
